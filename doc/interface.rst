@@ -1,0 +1,334 @@
+.. ============================================================================
+.. interface.rst
+.. Charoite-CIC ports, registers and reset behaviour
+.. ============================================================================
+
+=======================================
+Charoite-CIC interface specification
+=======================================
+
+1 Ports
+=======
+
+Every port is listed below. The input and output streams are valid/ready
+interfaces: a transfer completes on a rising edge of ``core_clk`` at which
+both valid and ready are 1. Data and tags must be held while valid is 1 and
+ready is 0.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 22 8 10 10 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - datapath clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - synchronous reset of the datapath and configuration, active low
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite and strobe clock, 500 MHz, edges aligned with ``core_clk``
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - axi_clk
+     - synchronous reset of the AXI4-Lite slave, active low
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1, 1
+     - core_clk
+     - input stream handshake
+   * - ``in_data``
+     - in
+     - 64
+     - core_clk
+     - one bin: {ant1 Q, ant1 I, ant0 Q, ant0 I}, 16 bits each
+   * - ``in_symbol``
+     - in
+     - 4
+     - core_clk
+     - NR symbol number in the slot, 0 to 13
+   * - ``in_bin``
+     - in
+     - 10
+     - core_clk
+     - bin number, 0 to 611
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1, 1
+     - core_clk
+     - output stream handshake
+   * - ``out_data``, ``out_symbol``, ``out_bin``
+     - out
+     - 64, 4, 10
+     - core_clk
+     - one bin with the tags it arrived with, packed as ``in_data``
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr``
+     - in, out, in
+     - 1, 1, 12
+     - axi_clk
+     - write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata``, ``s_axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - axi_clk
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - axi_clk
+     - write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr``
+     - in, out, in
+     - 1, 1, 12
+     - axi_clk
+     - read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata``, ``s_axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - axi_clk
+     - read data channel
+   * - ``strobe_frame``
+     - in
+     - 1
+     - axi_clk
+     - marks the next accepted NR symbol 0 as the start of slot 0
+   * - ``strobe_slot``
+     - in
+     - 1
+     - axi_clk
+     - marks a slot start; checked against the stream
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - both
+     - scan chains: bit 15 on ``axi_clk``, bits 14 to 0 on ``core_clk``
+
+2 Timing
+========
+
+Budgets count from the mean clock arrival at the block's registers. Every
+input is driven by a BUFx2_ASAP7_75t_L and every output is loaded with 10 fF.
+
+.. list-table:: Port budgets in the func mode
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``in_*``, ``core_rst_n``
+     - core_clk
+     - 400 ps
+     - 450 ps
+   * - ``out_*``
+     - core_clk
+     - 400 ps
+     - 450 ps
+   * - ``s_axi_*``, ``strobe_*``, ``axi_rst_n``
+     - axi_clk
+     - 1.0 ns
+     - 1.0 ns
+
+In the ``scan_shift`` mode both clocks run at 10 ns, and the scan ports and
+``scan_en`` leave the chip 3.0 ns on each side. The chip must deliver
+``core_clk`` and ``axi_clk`` within 20 ps of each other at every corner.
+
+3 Streams
+=========
+
+3.1 Input
+---------
+
+Bins must arrive in order, 0 to 611, with one symbol number for the whole
+symbol. A bin whose tags break that order sets the sticky status bit
+``tag_error``. It is accepted and dropped, and so is every following bin
+until the next bin 0, and the symbol in progress is dropped whole and never
+output.
+
+``in_ready`` is 0 while the ring has no free slot for a new symbol, while the
+estimator is behind with the observations of a pair (section 4 of the
+specification), for up to about 600 cycles at the start of a pair while the
+pilots are generated, and at the first bin of a pair's first half until the
+previous pair's cancellation has ended. The input accepts at most one bin per
+cycle.
+
+3.2 Output
+----------
+
+Symbols leave whole and in arrival order, one bin per cycle while
+``out_ready`` is 1, each bin with the tags it arrived with. A symbol leaves
+once all its bins are stored and, if it belongs to a cancelled pair, once it
+is cancelled. ``out_valid`` never falls without a transfer, except at a core
+reset.
+
+4 Registers
+===========
+
+The AXI4-Lite slave decodes a 12-bit byte address in 32-bit words.
+Configuration registers read back their pending copy. A write with any
+``s_axi_wstrb`` bit low, and any access to an address not listed, is answered
+SLVERR and changes nothing; such a read returns 0.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 12 16 8 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CONTROL
+     - rw
+     - 0x0000_0020
+     - [0] cell0_enable, [1] cell1_enable, [6:4] avg_shift
+   * - 0x004
+     - CELL_ID
+     - rw
+     - 0x0000_0000
+     - [8:0] cell0_id, [24:16] cell1_id
+   * - 0x008
+     - PAIR_SYMBOL
+     - rw
+     - 0x0000_0800
+     - [3:0] pair0_symbol, [11:8] pair1_symbol; values above 12 are stored
+       as 12
+   * - 0x00C
+     - TAP_STEP
+     - rw
+     - 0x0000_0148
+     - [15:0] tap_step
+   * - 0x010
+     - ROT_STEP
+     - rw
+     - 0x0000_8901
+     - [15:0] rot_step
+   * - 0x014
+     - FREQ_OFFSET
+     - rw
+     - 0x0000_000B
+     - [4:0] freq_offset; values above 22 are stored as 22
+   * - 0x018
+     - COMMIT
+     - w, r
+     - 0
+     - write with bit 0 set: commit the pending copy; reads [0]
+       commit_pending
+   * - 0x01C
+     - STATUS
+     - r, w1c
+     - 0
+     - [0] commit_pending, [1] framed, [2] slot_strobe_missed (w1c),
+       [3] tag_error (w1c), [12:8] slot number
+   * - 0x400 to 0x4FC
+     - KERNEL
+     - rw
+     - 0
+     - 64 words; word ``32*j + 16*g + i`` holds ``K[j][g][i]``: [11:0] I,
+       [27:16] Q
+
+Fields not listed read as 0. CONTROL, CELL_ID, PAIR_SYMBOL, TAP_STEP,
+ROT_STEP, FREQ_OFFSET and KERNEL form the pending copy. Between a commit and
+the copy, a write to any of them is answered SLVERR and changes nothing, and
+a second commit is answered OKAY and changes nothing. Writes to STATUS are
+accepted at all times.
+
+5 Resets
+========
+
+5.1 Core reset
+--------------
+
+``core_rst_n`` must stay low for at least two ``core_clk`` cycles.
+
+* ``in_ready`` and ``out_valid`` fall at the first ``core_clk`` edge that
+  samples ``core_rst_n`` low. A transfer that completes on that edge belongs
+  to the block as it was before the reset.
+* The rest of the core logic is reset from the next edge on, including the
+  ring, the configuration (pending and active), the kernel, the averaged
+  taps' history and framing.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the first
+  ``axi_clk`` edge that samples ``core_rst_n`` low. A write accepted before
+  they fall either completes before the registers are reset or is answered
+  SLVERR. A read in flight is answered SLVERR with data 0 if the core reset
+  overtakes it.
+* After the reset ends, ``in_ready`` rises at the first ``core_clk`` edge that
+  samples ``core_rst_n`` high, so the first input transfer can complete on the
+  second such edge. The AXI ready outputs rise at the first ``axi_clk`` edge
+  that samples both resets high, so the first AXI transfer can complete on the
+  second such edge.
+* The input then discards bins until the next bin 0, which is the first bin
+  stored. Pairs are not cancelled until framing has been established again by
+  a ``strobe_frame`` and a whole symbol 0.
+
+5.2 AXI reset
+-------------
+
+* ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
+  and ``s_axi_rvalid`` fall at the first ``axi_clk`` edge that samples
+  ``axi_rst_n`` low, and the slave is reset from the next edge on.
+* A write already passed to the core completes there without a response.
+* The datapath, the configuration, the strobes and the streams are not
+  affected.
+* After the reset ends, the ready outputs rise at the first ``axi_clk`` edge
+  that samples both resets high, so the first AXI transfer can complete on the
+  second such edge.
+
+6 Shared resources
+==================
+
+Where two requests can meet on one address or resource, the outcome is as
+follows.
+
+.. list-table:: Outcomes where requests meet
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Resource
+     - Outcome
+   * - Ring bank (input writer, canceller read and write-back, drain)
+     - A ring word is written by the input, then read and written back by the
+       canceller once for each antenna and half, then read by the drain, in
+       that order; a slot is reused only after its drain. Requests to other
+       words of one bank are granted in an order that is free and changes no
+       output.
+   * - Tone RAMs
+     - The estimator writes them only in the response phase and the
+       resampler reads them only in resampling, which follows it. A pair
+       starts only after the previous pair's cancellation has ended.
+   * - ``u_delay_profile``
+     - Correlation, averaging and response reads of one pair run one after
+       the other. The first bin of the next pair is held off by ``in_ready``
+       until the previous pair's cancellation has ended.
+   * - AXI write and read of one register
+     - The slave serves one transaction at a time. When a write and a read
+       are presented together, the write is served first, so the read
+       returns the written value.
+   * - Pending and active copies
+     - A commit whose response is returned before bin 0 of a pair's first
+       half is presented takes effect for that pair. A commit whose response
+       is returned after that bin is accepted takes effect for the next pair.
+       Between those two points the order is free.
+   * - Strobes and the slot count
+     - A ``strobe_frame`` sampled at least 8 ``core_clk`` cycles before a
+       symbol 0's bin 0 is accepted marks that symbol. One sampled later
+       marks the next symbol 0.
