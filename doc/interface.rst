@@ -220,7 +220,7 @@ SLVERR and changes nothing; such a read returns 0.
    * - 0x010
      - ROT_STEP
      - rw
-     - 0x0000_8901
+     - 0x0000_8900
      - [15:0] rot_step
    * - 0x014
      - FREQ_OFFSET

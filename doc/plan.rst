@@ -151,16 +151,22 @@ estimated and cancelled.
 ----------------
 
 For each half ``j`` of the pair, antenna ``a``, cell-port ``q`` and tone
-``m``, the observation is
+``m``, the observation is formed from the bins as received, before any
+cancellation, with ``Y`` the received bins of half ``j``. A tone on a bin
+centre is seen in its own bin. A tone midway between two bins leaks into both
+in antiphase, so their difference is taken, turned by a quarter turn and
+scaled by 201/256 (close to pi/4), which gives both alignments the same gain:
 
-``x = Y[a][b0] + Y[a][b0 + g]`` (17 bits; an on-bin tone counts its bin
-twice)
+``x = Y[a][b0]`` for ``g = 0`` (17 bits)
+
+``D = Y[a][b0] - Y[a][b0 + 1]``, ``W = rnd(201 * D, 8)``,
+``x = j * W = {-W.Q, W.I}`` for ``g = 1`` (17 bits)
 
 ``o = x * conj(p[c][m])`` (18 bits)
 
-where ``Y`` is the received bin of half ``j``. Observations are formed from
-the bins as received, before any cancellation. A stream is one cell-port on
-one antenna, numbered ``s = 4*a + q``, eight in all.
+A stream is one cell-port on one antenna, numbered ``s = 4*a + q``, eight in
+all. The frequency of a tone relative to the NR carrier centre, in LTE
+subcarriers, is ``nu = h - 612``.
 
 3.7 Twiddles
 ------------
@@ -178,13 +184,16 @@ For each stream ``s`` and tap ``d`` (0 to 23) the running sum is
 
 ``R[s][d] = wrap( sum over j, m of rnd(o * T(f_corr), 14), 24 )``
 
-``f_corr = (m * d * tap_step - j * k * rot_step) mod 2^16``
+``f_corr = (m * d * tap_step + (1 - j) * nu * rot_step) mod 2^16``
 
 where ``tap_step`` (reset value 328) sets the delay spacing of the taps and
-``rot_step`` (reset value 35073) is the phase advance of one LTE subcarrier
-from the first to the second NR symbol of the pair, about 0.535 of a turn.
-The second term removes that advance from the second half's observations, so
-both halves add coherently. Each component is added with wrap-around at 24
+``rot_step`` (reset value 35072) is the phase advance of a tone one LTE
+subcarrier from the carrier centre between the two NR FFT windows, about
+0.535 of a turn (the windows are 1,096 samples apart at 30.72 MHz). The
+responses are referred to the second half, whose window holds the whole LTE
+symbol, and the second term turns the first half's observations into that
+frame, so both halves add coherently. ``nu * rot_step`` is taken modulo
+2^16 with ``nu`` negative below the carrier centre. Each component is added with wrap-around at 24
 bits. The sums start from zero at the first observation of each pair.
 
 3.9 Averaging
@@ -206,7 +215,7 @@ configuration copy.
 
 The response of stream ``s`` at tone ``m`` is
 
-``H[s][m] = sat( sum over d of rnd(A[s][d] * T(f_resp), 11), 16 )``
+``H[s][m] = sat( sum over d of rnd(A[s][d] * T(f_resp), 10), 16 )``
 
 ``f_resp = (- m * d * tap_step) mod 2^16``
 
@@ -220,8 +229,8 @@ For half ``j`` the regenerated pilot of stream ``s`` at tone ``m`` is
 
 ``G0 = sat( H[s][m] * p[c][m], 16 )``
 
-``G = G0`` for ``j = 0``, and ``G = sat( rnd(G0 * T(k * rot_step mod 2^16), 11), 16 )``
-for ``j = 1``.
+``G = sat( rnd(G0 * T(-nu * rot_step mod 2^16), 11), 16 )`` for ``j = 0``,
+and ``G = G0`` for ``j = 1``.
 
 3.12 Resampling
 ---------------
@@ -255,8 +264,10 @@ Firmware writes the cell IDs, cell enables, ``pair0_symbol``,
 and the kernel into a pending copy, then writes the commit register. The
 active copy, which every unit reads, takes the pending copy at the first
 accepted bin 0 after the commit whose symbol number is ``pair0_symbol`` or
-``pair1_symbol`` of the pending copy, whether or not that pair is then
-cancelled. A pair therefore never mixes two configurations. The first bin of
+``pair1_symbol`` of the pending copy and which is not the second half of a
+pair in progress, whether or not a pair then starts there. That bin 0 is
+held off, like the first bin of a pair, until the previous pair's
+cancellation has ended. A pair therefore never mixes two configurations. The first bin of
 a pair is held off until the previous pair's cancellation has ended, so the
 copy never changes the configuration under a pair in progress. Between the commit and the copy, writes to
 the pending copy are refused with SLVERR and change nothing. A commit while

@@ -1,0 +1,140 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings against the plan and their coverage
+.. ============================================================================
+
+==============================
+Charoite-CIC design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below was fixed in the plan before design work, and
+the last column names the testbench run or the script that covers it. A
+test that does not exist yet is marked open.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - All 192 complex tap sums stay live across a pair and need 24 bits per
+       component, which the first layout of the delay-profile RAM did not hold.
+     - high
+     - Running sums of 24 bits, five to a word in 40 words, and averaged taps
+       of 16 bits, eight to a word in 24 words. The single port paces the
+       correlation through ``in_ready``.
+     - Testbench run ``workload``: output bit-exact with the reference model,
+       which accumulates at the same widths, and ``pair_drain_cycles`` at most
+       32,000 with the FFT bursting.
+   * - DR-2
+     - A registered ``in_ready`` lets the FFT complete a transfer on the edge
+       whose reset then discards it, and an AXI write after a core reset is
+       lost with OKAY.
+     - high
+     - Handshake registers fall at the first edge that samples the reset, and
+       the logic behind them is reset one edge later. The AXI ready outputs
+       fall at the next ``axi_clk`` edge, and a caught write completes or is
+       answered SLVERR.
+     - Testbench runs ``core_reset`` and ``axi_reset``.
+   * - DR-3
+     - ``scan_en`` held constant in both modes is untimed everywhere.
+     - high
+     - ``scan_en`` is held at 0 only in ``func`` and timed as an input in
+       ``scan_shift``, with a buffer tree.
+     - Early sign-off in CI (``scan_shift`` constraints) and the scan shift
+       simulation (open).
+   * - DR-4
+     - Clock pins delivered 30 ps apart break a path signed off with 15 ps of
+       hold slack.
+     - high
+     - The chip delivers the pins within 20 ps, and ``func`` adds 20 ps of
+       uncertainty between the clocks both ways.
+     - ``func`` constraints, and the whole sign-off run's timing report
+       (open).
+   * - DR-5
+     - A configuration write between the halves of a pair mixes two
+       configurations.
+     - medium
+     - Pending and active copies, copied at a pair start, with a commit
+       register and SLVERR between commit and copy.
+     - Testbench run ``reconfig``.
+   * - DR-6
+     - A core reset in mid-symbol leaves a partial symbol and no slot number.
+     - medium
+     - The input discards until the next bin 0, and pairs pass uncancelled
+       until framing is established again.
+     - Testbench run ``midsymbol_reset``.
+   * - DR-7
+     - The first zone widths exceeded the outline and crowded the resampler
+       bay.
+     - high
+     - Zone widths derived from the LEF sizes and unit areas.
+     - Floorplan check in CI, per-zone utilization of the placed database.
+   * - DR-8
+     - No strap joined M6 to M8, and feeding every M9 strap over its length
+       hides the drop.
+     - high
+     - M7 straps join the mesh to the lower grid; sign-off feeds each net at
+       the ends of its M9 straps.
+     - Grid and drop checks of the whole sign-off run (open).
+   * - DR-9
+     - The 64x256 data pins lie on every M4 track, too dense for a register
+       a row.
+     - medium
+     - Register blocks of about six columns by 45 rows in pin order.
+     - Site check of the scripted registers after routing (open).
+   * - DR-10
+     - An early SRAM clock of 50 ps at the slow corner shrinks to 29 ps at the
+       fast one.
+     - medium
+     - The offset is specified at the fast corner, at least 30 ps.
+     - Hold at the fast corner in the whole sign-off run and the skew script
+       (open).
+
+2 Cases from a second reading
+=============================
+
+A second reading of the plan raised the cases below. Each held for the plan
+and is fixed in the specification.
+
+.. list-table:: Cases from the second reading
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Port 1's tones lie midway between bins when port 0's lie on them, and
+       the second NR symbol sees every LTE subcarrier advanced by about 0.535
+       of a turn, so one kernel and one phase cannot describe both halves.
+     - high
+     - Four kernels (per half and per alignment) and a rotation of each
+       regenerated pilot of the second half by ``k * rot_step``, which the
+       correlation also removes.
+     - ``model/check_waveform.py`` on an LTE waveform built in the time
+       domain; it fails with the rotation switched off.
+   * - SR-2
+     - The configuration can be copied halfway through a kernel load.
+     - high
+     - A commit register; the copy takes the pending set only after a commit,
+       and writes between commit and copy are answered SLVERR.
+     - Testbench run ``reconfig``.
+   * - SR-3
+     - Nothing ties a slot strobe to the symbols in the stream, and stalls
+       move bins against strobes.
+     - high
+     - ``strobe_frame`` marks the next accepted symbol 0 as slot 0, with a
+       lead of at least 8 cycles, and the slot count advances on accepted
+       symbol-0 starts.
+     - Testbench runs ``stalls`` and ``workload``.
