@@ -166,8 +166,10 @@ output.
 ``in_ready`` is 0 while the ring has no free slot for a new symbol, while the
 estimator is behind with the observations of a pair (section 4 of the
 specification), for up to about 600 cycles at the start of a pair while the
-pilots are generated, and at the first bin of a pair's first half until the
-previous pair's cancellation has ended. The input accepts at most one bin per
+pilots are generated, at the first bin of a pair's first half until the
+previous pair's cancellation has ended, for a few cycles at a bin 0 while the
+start of a symbol is decided, and while the input writer waits for the drain
+in a reused slot. The input accepts at most one bin per
 cycle.
 
 3.2 Output
@@ -278,7 +280,7 @@ accepted at all times.
   second such edge.
 * The input then discards bins until the next bin 0, which is the first bin
   stored. Pairs are not cancelled until framing has been established again by
-  a ``strobe_frame`` and a whole symbol 0.
+  a ``strobe_frame`` and the bin 0 of the next symbol 0.
 
 5.2 AXI reset
 -------------
@@ -308,9 +310,10 @@ follows.
    * - Ring bank (input writer, canceller read and write-back, drain)
      - A ring word is written by the input, then read and written back by the
        canceller once for each antenna and half, then read by the drain, in
-       that order; a slot is reused only after its drain. Requests to other
-       words of one bank are granted in an order that is free and changes no
-       output.
+       that order. A slot is given to a new symbol once its drain has
+       started, and the input writer never passes the drain within the slot.
+       Requests to other words of one bank are granted in an order that is
+       free and changes no output.
    * - Tone RAMs
      - The estimator writes them only in the response phase and the
        resampler reads them only in resampling, which follows it. A pair
