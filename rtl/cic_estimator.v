@@ -798,8 +798,9 @@ module cic_estimator (
         pair_low_im  <= {lane_sum_im[0][23], lane_sum_im[0]} + {lane_sum_im[1][23], lane_sum_im[1]};
         pair_high_re <= {lane_sum_re[2][23], lane_sum_re[2]} + {lane_sum_re[3][23], lane_sum_re[3]};
         pair_high_im <= {lane_sum_im[2][23], lane_sum_im[2]} + {lane_sum_im[3][23], lane_sum_im[3]};
-        if (combine_valid)
-            tone_write_data[32 * output_port +: 32] <= port_enabled ? {saturate16(total_im), saturate16(total_re)} : 32'd0;
+        for (i = 0; i < 4; i = i + 1)
+            if (combine_valid && (output_port == i[1:0]))
+                tone_write_data[32*i +: 32] <= port_enabled ? {saturate16(total_im), saturate16(total_re)} : 32'd0;
     end
 
     always @(posedge clk) begin
