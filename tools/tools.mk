@@ -1,0 +1,144 @@
+# ============================================================================
+# tools.mk
+# Tool commands and the rules that run them
+# ============================================================================
+
+SYNTH     = gatesyn
+PNR       = laypnr
+EQCHECK   = eqcheck
+SIMULATOR = poppy
+VIEWER    = openroad
+SIGNOFF   = signoff
+
+# Fixed so that runs repeat: 4 beside other work, 8 in CI, 8 at most.
+THREADS  ?= $(if $(CI),8,4)
+override THREADS := $(shell [ $(THREADS) -gt 8 ] && echo 8 || echo $(THREADS))
+export THREADS
+
+FLOW_HOOKS = tools/hooks.tcl
+export FLOW_HOOKS
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS    = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                 SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+                 OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_LIB)/asap7sc7p5t_$(group)))
+SRAM_LIBS    = $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeram7_64x256.lib
+
+# A key holds the digest of a step's inputs and is rewritten only when that
+# changes, so steps rerun on new content and never on dates alone.
+define write_key
+	@mkdir -p $(dir $@)
+	@{ $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Warnings that a constraint named nothing, and laypnr's own faults.
+LOG_FAULTS = 'WARNING STA-03(6[0-9]|7[0-9])\b|not found\.|^Error|\[ERROR'
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_KEY_INPUTS = $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) tools/synth.tcl $(FUNC_SDC)
+
+$(SYNTH_DIR)/synth.key: FORCE
+	$(call write_key,sha256sum $(SYNTH_KEY_INPUTS); echo "$(SYNTH_LATE_DERATE)"; $(SYNTH) --version)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
+	@echo "synthesis: $(SYNTH_DIR)"
+	@rm -rf $(SYNTH_DIR)/stages
+	@$(SYNTH) tools/synth.tcl $(RTL_LIST) $(FUNC_SDC) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	@if grep -E '\[SDC-0' $(SYNTH_DIR)/synth.log; then rm -f $@; echo "constraints refused"; exit 1; fi
+
+# Cell counts by unit, from a run that keeps the units' modules.
+$(SYNTH_DIR)/units/$(DESIGN).v: $(SYNTH_DIR)/synth.key
+	@mkdir -p $(SYNTH_DIR)/units
+	@$(SYNTH) tools/synth.tcl $(RTL_LIST) $(FUNC_SDC) $(SYNTH_DIR)/units $(THREADS) "$(UNITS)" \
+	    > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/units/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Explicit rules for each stage: its key follows the key of the stage
+# before, whose text it holds.
+define layout_stage
+$(PLACE_DIR)/$(1).key: FORCE $(previous_$(1))
+	$$(call write_key,sha256sum flow/common.tcl flow/settings.tcl flow/$(script_$(1)).tcl $$(FLOW_HOOKS) $$(FUNC_SDC) \
+	    $$(SHIFT_SDC) $(previous_$(1)); echo "$$(PLACE_REGIONS)"; $$(PNR) -version)
+
+$(PLACE_DIR)/$(1).odb: $(PLACE_DIR)/$(1).key
+	@echo "layout stage $(1): flow/$(script_$(1)).tcl"
+	@$$(PNR) -exit flow/$(script_$(1)).tcl > $(PLACE_DIR)/$(1).log 2>&1 \
+	    || { rm -f $$@; grep -v '^read ' $(PLACE_DIR)/$(1).log | tail -30; exit 1; }
+	@if grep -E $$(LOG_FAULTS) $(PLACE_DIR)/$(1).log; then rm -f $$@; exit 1; fi
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+$(PLACE_DIR)/reports/congestion.rpt: $(PLACE_DIR)/9_placed.odb
+	@$(PNR) -exit flow/congestion.tcl > $(PLACE_DIR)/congestion.log 2>&1 \
+	    || { grep -v '^read ' $(PLACE_DIR)/congestion.log | tail -30; exit 1; }
+	@grep -E 'GRT-|overflow|routable' $(PLACE_DIR)/congestion.log | tail -12
+
+$(PLACE_DIR)/reports/drop.rpt: $(PLACE_DIR)/9_placed.odb
+	@$(PNR) -exit flow/ir_drop.tcl > $(PLACE_DIR)/ir_drop.log 2>&1 \
+	    || { grep -v '^read ' $(PLACE_DIR)/ir_drop.log | tail -30; exit 1; }
+	@grep -E '^(Net|Total power|Supply voltage|Worstcase|Average|Percentage)' $(PLACE_DIR)/ir_drop.log > $@
+	@cat $@
+
+$(PLACE_DIR)/units.png: $(PLACE_DIR)/9_placed.odb
+	@DEF=$(PLACED_DEF) SITES=$(PLACE_DIR)/bitslice_sites.tsv PICTURE=$@ $(VIEWER) -no_init -exit flow/unit_map.tcl \
+	    > $(PLACE_DIR)/units.log 2>&1 || { tail -20 $(PLACE_DIR)/units.log; exit 1; }
+
+$(PLACE_DIR)/%.png: $(PLACE_DIR)/%.odb
+	@DEF=$(PLACE_DIR)/$*.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit flow/picture.tcl \
+	    > $(PLACE_DIR)/$*.picture.log 2>&1 || { tail -20 $(PLACE_DIR)/$*.picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+CHECK_FLOORPLAN = $(VIEWER) -no_init -exit scripts/check_floorplan.tcl
+RUN_EARLY       = $(SIGNOFF) run -j $(THREADS) $(SIGNOFF_CONFIG) --early
+
+# Equivalence of the placed netlist with the RTL. The checker refuses links
+# and inputs in its own folder, so it runs in the real build folder with
+# its inputs one level below. Scan is held off and its outputs left out.
+EQ_DIR = $(realpath $(BUILD))/eqcheck
+
+equivalence-run: $(PLACE_DIR)/9_placed.odb $(SYNTH_NETLIST)
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
+	@$(SYNTH) ref --top $(DESIGN) $(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
+	    --findings $(EQ_DIR)/inputs/reference.found -o $(EQ_DIR)/inputs/reference.v \
+	    $(shell cat $(RTL_LIST)) > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	@DATABASE=$(PLACE_DIR)/9_placed.odb NETLIST=$(EQ_DIR)/inputs/placed.v $(PNR) -exit tools/eqcheck_netlist.tcl \
+	    > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/inputs/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	   echo "  - ['inputs/placed.v', 'inputs/reference.v.boxes']"; \
+	   echo "verilog_design1_top: '$(DESIGN)'"; \
+	   echo "verilog_design2_top: '$(DESIGN)'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),'$(lib)'))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['core_clk', 'axi_clk']"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['inputs/stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(EQ_BUDGET)"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
+	@cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status)"; exit 1; fi
+
+FORCE:
+# The target under the tool's own name
+eqcheck: equivalence-run
+
+.PHONY: FORCE equivalence-run eqcheck
