@@ -1,0 +1,104 @@
+# ============================================================================
+# Makefile
+# Build, layout and check targets of Charoite-CIC
+# ============================================================================
+# The tools behind each step are named in tools/tools.mk.
+
+# ----------------------------------------------------------------------------
+# Design and inputs
+# ----------------------------------------------------------------------------
+DESIGN         = charoite_cic
+BUILD          = build
+RTL_LIST      ?= rtl/files.f
+FUNC_SDC      ?= constraints/func.sdc
+SHIFT_SDC     ?= constraints/scan_shift.sdc
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+SYNTH_DIR     ?= $(BUILD)/synth
+SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN).v
+PLACE_DIR     ?= $(BUILD)/place
+PLACED_DEF     = $(PLACE_DIR)/placed.def
+EQ_BUDGET     ?= 600
+
+export FUNC_SDC SHIFT_SDC SYNTH_NETLIST PLACE_DIR
+
+# Units for the cell count, as unit:module
+UNITS = stream:cic_stream_in stream:cic_ring stream:cic_canceller stream:cic_stream_out \
+        crs:cic_crs_gen estimator:cic_estimator resampler:cic_resampler \
+        registers:cic_regs registers:cic_sequencer wrappers:cic_sram_256x128 wrappers:cic_sram_64x256
+
+# ----------------------------------------------------------------------------
+# Layout stages, each read from the one before
+# ----------------------------------------------------------------------------
+STAGES = 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_bitslice 7_global 8_scan_stitch 9_placed
+
+script_1_floorplan   = floorplan
+script_2_macros      = macros
+script_3_pins        = pins
+script_4_grid        = power_grid
+script_5_scan_swap   = scan_swap
+script_6_bitslice    = bitslice
+script_7_global      = global_place
+script_8_scan_stitch = scan_stitch
+script_9_placed      = repair
+
+previous_1_floorplan   = $(SYNTH_DIR)/synth.key
+previous_2_macros      = $(PLACE_DIR)/1_floorplan.key
+previous_3_pins        = $(PLACE_DIR)/2_macros.key
+previous_4_grid        = $(PLACE_DIR)/3_pins.key
+previous_5_scan_swap   = $(PLACE_DIR)/4_grid.key
+previous_6_bitslice    = $(PLACE_DIR)/5_scan_swap.key
+previous_7_global      = $(PLACE_DIR)/6_bitslice.key
+previous_8_scan_stitch = $(PLACE_DIR)/7_global.key
+previous_9_placed      = $(PLACE_DIR)/8_scan_stitch.key
+
+$(PLACE_DIR)/1_floorplan.odb:   $(SYNTH_NETLIST)
+$(PLACE_DIR)/2_macros.odb:      $(PLACE_DIR)/1_floorplan.odb
+$(PLACE_DIR)/3_pins.odb:        $(PLACE_DIR)/2_macros.odb
+$(PLACE_DIR)/4_grid.odb:        $(PLACE_DIR)/3_pins.odb
+$(PLACE_DIR)/5_scan_swap.odb:   $(PLACE_DIR)/4_grid.odb
+$(PLACE_DIR)/6_bitslice.odb:    $(PLACE_DIR)/5_scan_swap.odb
+$(PLACE_DIR)/7_global.odb:      $(PLACE_DIR)/6_bitslice.odb
+$(PLACE_DIR)/8_scan_stitch.odb: $(PLACE_DIR)/7_global.odb
+$(PLACE_DIR)/9_placed.odb:      $(PLACE_DIR)/8_scan_stitch.odb
+
+.SECONDARY:
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: synth synth-units floorplan place pictures congestion ir-drop check-floorplan early equivalence ci-flow
+
+synth: $(SYNTH_NETLIST)
+
+synth-units: $(SYNTH_DIR)/units/$(DESIGN).v
+	@cat $(SYNTH_DIR)/units/units.rpt
+
+floorplan: $(PLACE_DIR)/4_grid.odb
+
+place: $(PLACE_DIR)/9_placed.odb
+
+pictures: $(PLACE_DIR)/4_grid.png $(PLACE_DIR)/9_placed.png $(PLACE_DIR)/units.png
+
+congestion: $(PLACE_DIR)/reports/congestion.rpt
+
+ir-drop: $(PLACE_DIR)/reports/drop.rpt
+
+check-floorplan: $(PLACE_DIR)/9_placed.odb
+	@PLACE_DIR=$(PLACE_DIR) $(CHECK_FLOORPLAN) > $(PLACE_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(check|FAIL|PASS)' $(PLACE_DIR)/check_floorplan.log; exit $$status
+
+early: $(PLACE_DIR)/9_placed.odb
+	$(RUN_EARLY) $(PLACED_DEF)
+
+equivalence: equivalence-run
+
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory synth place check-floorplan early equivalence; status=$$?; \
+	echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status

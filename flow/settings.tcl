@@ -1,0 +1,153 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of charoite_cic by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+set design        charoite_cic
+set place_dir     [expr {[info exists ::env(PLACE_DIR)] ? $::env(PLACE_DIR) : "build/place"}]
+set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/charoite_cic.v"}]
+set platform      $::env(FLOW_HOME)/platforms/asap7
+set lib_dir       $platform/lib/NLDM
+set threads       [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+set lef_files [list \
+    $platform/lef/asap7_tech_1x_201209.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/fakeram_256x128.lef \
+    $platform/lef/fakeram7_64x256.lef]
+
+# SS at 0.63 V and 100 C; the SRAMs have a typical view only
+set liberty_files {}
+foreach vt {LVT RVT SLVT} {
+    lappend liberty_files \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend liberty_files $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib
+
+set modes [list \
+    func       [expr {[info exists ::env(FUNC_SDC)]  ? $::env(FUNC_SDC)  : "constraints/func.sdc"}] \
+    scan_shift [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/scan_shift.sdc"}]]
+
+set sram_masters {fakeram_256x128 fakeram7_64x256}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFL* DHL* DLL* DFFASRHQN*}
+set slvt_cells     *_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set floorplan_utilization 0.54
+set floorplan_aspect      3.0
+set floorplan_margin      1.08
+set floorplan_site        asap7sc7p5t
+set floorplan_row_height  0.270
+set floorplan_site_width  0.054
+
+# Zones west to east at a core of about 320 x 107 um. Widths marked fixed
+# hold a macro and its keep-outs; the others scale with the core width.
+set floorplan_zones {
+    control      20.00  scaled
+    delay        35.25  fixed
+    estimator    42.00  scaled
+    tone0        18.72  fixed
+    resampler    66.00  scaled
+    tone1        18.72  fixed
+    stream       17.80  scaled
+    ring_a       51.44  fixed
+    ring_b       50.44  fixed
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Instance pattern, zone, offset in the zone and orientation. MY turns the
+# kit's west-facing pins to the east. The last bank is flush with the core's
+# east edge.
+set macro_halo 1.0
+set macro_sites {
+    u_delay_profile  delay   1.00   MY
+    u_tone_ant0      tone0   1.00   MY
+    u_tone_ant1      tone1   1.00   R0
+    u_ring_bank0     ring_a  1.00   MY
+    u_ring_bank1     ring_a  33.72  R0
+    u_ring_bank2     ring_b  1.00   MY
+    u_ring_bank3     ring_b  east   R0
+}
+
+set tap_master   TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_west  M4
+set pin_layer_south M5
+set pin_layer_north M5
+set pin_size        {0.048 0.600}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Pitches from a drop estimate at SS with inputs toggling 0.1 a cycle.
+# Layer   width    spacing  pitch    offset
+set grid_rails    {M1 0.018  M2 0.018}
+set grid_m5       {0.216   0.072   2.700   0.300}
+set grid_m6       {0.288   0.096   5.400   0.513}
+set grid_m7       {0.544   0.320   7.200   2.000}
+set grid_m8       {1.600   1.600   7.200   2.000}
+set grid_m9       {1.600   1.600   7.200   2.000}
+
+set grid_cut_pitch_m6_m7 {0.34 0.08}
+set grid_cut_pitch_m8_m9 0.114
+
+# The kit gives M8 and M9 no resistance; these are the extraction rules'.
+set grid_m8_resistance 8.4e-3
+set grid_m9_resistance 8.9e-3
+set grid_activity      0.1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_core_chains  15
+set scan_axi_chain    15
+set scan_end_cell     BUFx2_ASAP7_75t_L
+set scan_end_inverter INVx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Bit-slice placement
+# ----------------------------------------------------------------------------
+set bitslice_profile_columns 6
+set bitslice_lane_gap        1.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Zones whose units are held there, as zone and instance prefixes
+set place_regions [expr {[info exists ::env(PLACE_REGIONS)] ? $::env(PLACE_REGIONS) : {}}]
+
+set place_density          0.66
+set place_seed             1
+set place_layer_adjustment 0.25
+set routing_layers         M2-M7
+set clock_layers           M4-M7
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set repair_setup_margin    0
+set repair_max_utilization 85
+set repair_power_price     5
+
+# Instance prefixes by which the reports part the design
+set report_units {
+    u_estimator u_resampler u_crs_gen u_regs u_sequencer u_stream_in u_ring. u_canceller u_stream_out
+    u_ring_bank u_tone_ant u_delay_profile
+}

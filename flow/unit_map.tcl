@@ -1,0 +1,120 @@
+# ============================================================================
+# unit_map.tcl
+# Placement picture with the cells coloured by unit
+# ============================================================================
+# Run by openroad: DEF and PICTURE name the input and the PNG to write.
+
+source flow/settings.tcl
+foreach lef $lef_files { read_lef $lef }
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set scale 4.0
+set units_per_micron [$block getDbUnitsPerMicron]
+
+# Palette: background, rows, SRAM, bit-slice site, other, then the units.
+set palette {
+    0 0 0   40 40 40   150 150 150   255 140 0   110 110 110
+    230 60 60   60 110 240   240 220 60   70 200 90   70 210 220   220 80 220
+}
+set unit_colours {
+    u_estimator 5 u_resampler 6 u_crs_gen 7 u_regs 8 u_sequencer 8
+    u_stream_in 9 u_ring 9 u_canceller 9 u_stream_out 9
+    u_ring_bank 10 u_tone_ant 10 u_delay_profile 10
+}
+
+set die [$block getDieArea]
+set width  [expr {int(ceil([$die xMax] * $scale / $units_per_micron))}]
+set height [expr {int(ceil([$die yMax] * $scale / $units_per_micron))}]
+set blank [lrepeat $width 0]
+set pixels [lrepeat $height $blank]
+
+proc paint {box colour} {
+    global pixels scale units_per_micron width height
+    set x0 [expr {max(0, int([$box xMin] * $scale / $units_per_micron))}]
+    set x1 [expr {min($width - 1, int(ceil([$box xMax] * $scale / $units_per_micron)) - 1)}]
+    set y0 [expr {max(0, int([$box yMin] * $scale / $units_per_micron))}]
+    set y1 [expr {min($height - 1, int(ceil([$box yMax] * $scale / $units_per_micron)) - 1)}]
+    for {set y $y0} {$y <= $y1} {incr y} {
+        set row [expr {$height - 1 - $y}]
+        set line [lindex $pixels $row]
+        for {set x $x0} {$x <= $x1} {incr x} { lset line $x $colour }
+        lset pixels $row $line
+    }
+}
+
+foreach row [$block getRows] { paint [$row getBBox] 1 }
+
+set fixed {}
+if {[info exists ::env(SITES)] && [file exists $::env(SITES)]} {
+    set handle [open $::env(SITES)]
+    gets $handle
+    while {[gets $handle line] >= 0} { dict set fixed [lindex [split $line \t] 0] 1 }
+    close $handle
+}
+
+# Registers carry their unit in their names; the gates between them do not.
+# Each unnamed gate takes the unit that most of its neighbours on small nets
+# have, over a few rounds.
+set label {}
+set open {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    foreach {prefix unit_colour} $unit_colours {
+        if {[string match ${prefix}* $name]} { dict set label $name $unit_colour; break }
+    }
+    if {![dict exists $label $name] && ![string match TAP* $name]} { lappend open $inst }
+}
+for {set round 0} {$round < 12 && [llength $open]} {incr round} {
+    set found {}
+    set still {}
+    foreach inst $open {
+        set votes {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set pins [$net getITerms]
+            if {[llength $pins] > 16} continue
+            foreach other $pins {
+                set other_name [[$other getInst] getName]
+                if {[dict exists $label $other_name]} { dict incr votes [dict get $label $other_name] }
+            }
+        }
+        if {[dict size $votes]} {
+            set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            dict set found [$inst getName] $best
+        } else {
+            lappend still $inst
+        }
+    }
+    set label [dict merge $label $found]
+    set open $still
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { paint [$inst getBBox] 2; continue }
+    set name [$inst getName]
+    if {[dict exists $fixed $name]} {
+        set colour 3
+    } elseif {[dict exists $label $name]} {
+        set colour [dict get $label $name]
+    } else {
+        set colour 4
+    }
+    paint [$inst getBBox] $colour
+}
+
+# PNG with a palette: one filter byte before each row.
+proc chunk {type data} {
+    set body $type$data
+    return [binary format I [string length $data]]$body[binary format I [zlib crc32 $body]]
+}
+set raw ""
+foreach line $pixels { append raw [binary format cc* 0 $line] }
+set handle [open $::env(PICTURE) wb]
+puts -nonewline $handle [binary format H* 89504e470d0a1a0a]
+puts -nonewline $handle [chunk IHDR [binary format IIccccc $width $height 8 3 0 0 0]]
+puts -nonewline $handle [chunk PLTE [binary format c* $palette]]
+puts -nonewline $handle [chunk IDAT [zlib compress $raw]]
+puts -nonewline $handle [chunk IEND ""]
+close $handle
