@@ -102,3 +102,29 @@ ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory synth place check-floorplan early equivalence; status=$$?; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# ----------------------------------------------------------------------------
+# Function, model and continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: bench function cases model-check ci
+
+# Testbench runs on the RTL, through the sign-off command
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+
+# Bench, mutants and the lock, as CI runs them
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+# Test cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# Reference model against its cases and the time-domain waveform
+model-check:
+	python3 model/cic_model.py tests/cases/*
+	python3 model/check_waveform.py
+
+ci:
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory ci-flow
