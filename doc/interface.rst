@@ -158,10 +158,11 @@ In the ``scan_shift`` mode both clocks run at 10 ns, and the scan ports and
 ---------
 
 Bins must arrive in order, 0 to 611, with one symbol number for the whole
-symbol. A bin whose tags break that order sets the sticky status bit
-``tag_error``. It is accepted and dropped, and so is every following bin
-until the next bin 0, and the symbol in progress is dropped whole and never
-output.
+symbol. A bin whose tags break that order, a bin 0 inside a symbol included,
+sets the sticky status bit ``tag_error``. It is accepted and dropped, and so
+is every following bin until the next bin 0, and the symbol in progress is
+dropped whole and never output. Bins discarded after a reset, before the
+first bin 0, do not set ``tag_error``.
 
 ``in_ready`` is 0 while the ring has no free slot for a new symbol, while the
 estimator is behind with the observations of a pair (section 4 of the
@@ -185,7 +186,8 @@ reset.
 ===========
 
 The AXI4-Lite slave decodes a 12-bit byte address in 32-bit words.
-Configuration registers read back their pending copy. A write with any
+Configuration registers read back their pending copy. Address bits 1:0
+are ignored. A write with any
 ``s_axi_wstrb`` bit low, and any access to an address not listed, is answered
 SLVERR and changes nothing; such a read returns 0.
 
@@ -233,8 +235,8 @@ SLVERR and changes nothing; such a read returns 0.
      - COMMIT
      - w, r
      - 0
-     - write with bit 0 set: commit the pending copy; reads [0]
-       commit_pending
+     - write with bit 0 set: commit the pending copy (bit 0 clear: no
+       effect, OKAY); reads [0] commit_pending
    * - 0x01C
      - STATUS
      - r, w1c

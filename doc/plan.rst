@@ -88,7 +88,10 @@ A pair is cancelled when all of the following hold:
 * neither half is itself the second half of an earlier pair.
 
 Every other symbol, and both halves of a pair that fails a condition, pass
-through unchanged.
+through unchanged. A first half waits in the ring until its second half has
+arrived or failed. When ``pair0_symbol`` equals ``pair1_symbol`` the pair is
+taken as LTE symbol 0. A pair keeps the configuration, slot number and
+framing of its first bin 0 to the end.
 
 3.3 Slot number and framing
 ---------------------------
@@ -104,9 +107,9 @@ sets ``ns`` to 0 again at the next symbol 0.
 
 The strobe must reach the block at least 8 ``core_clk`` cycles before the bin
 0 of the symbol 0 that it marks is accepted. ``strobe_slot`` is checked, not
-used: when framing is established and a symbol 0 starts without a
-``strobe_slot`` since the previous symbol 0 start, the sticky status bit
-``slot_strobe_missed`` is set.
+used: when framing was already established before a symbol 0 starts, and no
+``strobe_slot`` has arrived since the previous symbol 0 start, the sticky
+status bit ``slot_strobe_missed`` is set.
 
 3.4 Pilots
 ----------
@@ -374,3 +377,129 @@ as an input. Capture uses ``func`` timing. Every register outside the SRAM
 arrays is scanned, in 15 chains on ``core_clk`` and one on ``axi_clk``.
 Clock gates are ICG cells behind the ``cic_clock_gate`` wrapper, with their
 test enable on ``scan_en``.
+
+7 Sizing
+========
+
+The first synthesis counted the cells of each unit against the estimates of
+the plan, with the units' modules kept. The table below gives the counts at
+four resampler lanes.
+
+.. list-table:: Cells by unit at the first synthesis
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Unit
+     - Estimate
+     - Synthesized
+   * - stream and ring control
+     - 3,500
+     - 5,922
+   * - CRS generator
+     - 1,500
+     - 2,211
+   * - estimator
+     - 21,000
+     - 21,558
+   * - resampler
+     - 22,000
+     - 24,665
+   * - registers and sequencer
+     - 4,000
+     - 1,724
+   * - SRAM wrappers and top level
+     -
+     - 4,455
+   * - total
+     - 52,000
+     - 60,535
+
+About a third of the netlist comes from the flip-flops rather than the
+function: the scan flip-flops of the kit drive QN alone, so a register that
+holds its RTL value needs an inverter, and the kit has no enable flip-flop,
+so every register with an enable needs a hold multiplexer.
+
+``RESAMPLE_LANES`` was chosen from the resampler's count and the pair's
+drain time, both measured on the RTL. Three lanes would come nearest the
+planned size (22,624 resampler cells) but take up to 22,437 cycles to
+resample a pair, so the pair is drained 32,829 cycles after its last bin, over
+the limit. Four lanes (24,665 cells) give 27,618 cycles, and five (28,478
+cells) 24,844. ``RESAMPLE_LANES`` is therefore 4. Nothing was padded or cut
+to reach a size.
+
+8 Floorplan
+===========
+
+The block is a strip at a 3:1 aspect ratio with its long edges east-west.
+The core is sized at 54 % utilization from the synthesized cells (9,117.9
+um2) and the seven SRAMs (6 x 16.72 x 84.0 + 33.25 x 46.8 = 9,983.0 um2),
+which gives 35,372 um2. In whole rows of 0.27 um and sites of 0.054 um this is
+a core of 325.728 x 109.080 um at (1.08, 1.08) um in a die of 327.888 x
+111.240 um. The row count puts the core's north edge on the M4 track grid, so
+the SRAM pins land on tracks.
+
+The SRAMs stand upright against the north edge with 1 um keep-outs, which
+leaves a band of full-length rows along the south edge. The zones below run
+from west to east. The SRAM zones keep the macro width and keep-outs, and the
+four logic zones share the remaining width, each 3.7 % wider than planned.
+
+.. list-table:: Zones
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Zone
+     - Width (um)
+     - Contents
+   * - control
+     - 20.73
+     - ``cic_regs``, ``cic_sequencer``, west pins
+   * - delay-profile RAM
+     - 35.25
+     - ``u_delay_profile``, pins east, estimator logic below
+   * - estimator bay
+     - 43.54
+     - MAC lanes, delay-profile register blocks beside the SRAM pins
+   * - tone RAM 0
+     - 18.72
+     - ``u_tone_ant0``, pins east
+   * - resampler bay
+     - 68.43
+     - tone RAM read registers, tone window, resampler lanes
+   * - tone RAM 1
+     - 18.72
+     - ``u_tone_ant1``, pins west
+   * - stream bay
+     - 18.45
+     - input stage, canceller, drain, output stage
+   * - ring pair A
+     - 51.44
+     - ``u_ring_bank0`` pins east, read registers, ``u_ring_bank1`` pins west
+   * - ring pair B
+     - 50.44
+     - ``u_ring_bank2`` pins east, read registers, ``u_ring_bank3`` pins west
+
+The input stream's pins are on the south edge and the output stream's on the
+north edge, over the stream bay. AXI, strobes, resets, ``axi_clk`` and scan
+are on the west edge, and ``core_clk`` enters at the middle of the south edge.
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 straps north-south
+that also reach the SRAMs' M4 supply stripes, M6 straps east-west, M7 straps
+north-south that join M6 to the mesh, and M8 and M9 straps, of which the M9
+straps are the block's VDD and VSS pins. The bit-slice script places the MAC
+lanes' pipeline and accumulator registers, the tone window, the ring read
+registers and the delay-profile register blocks in bit order beside the SRAM
+data pins, and the placer places the rest around them.
+
+9 Timing
+========
+
+The flat layout is timed as a whole, so the sign-off timing of the macro is
+its flat timing. At the slow corner the period is 1,000 ps less 30 ps of
+setup uncertainty, with 5 % derates on cells and nets and 10 % on the
+typical-only SRAM views. Synthesis builds for a 10 % late derate, 5 % over
+layout's, to leave room for the clock tree and routing. SRAM address, control
+and write data are registered in the wrapper beside the macro, and read data
+is registered there too, so every SRAM path is a register path of its own.
+The stream ports are registered, and ``core_rst_n`` reaches the stream
+handshake registers directly. Paths between ``core_clk`` and ``axi_clk`` are
+one ``core_clk`` period with 20 ps more uncertainty. There is no multicycle
+or false path.
