@@ -45,7 +45,7 @@ module charoite_cic_tb;
   localparam logic [31:0] RESET_CELL_ID     = 32'h0000_0000;
   localparam logic [31:0] RESET_PAIR_SYMBOL = 32'h0000_0800;
   localparam logic [31:0] RESET_TAP_STEP    = 32'h0000_0148;
-  localparam logic [31:0] RESET_ROT_STEP    = 32'h0000_8901;
+  localparam logic [31:0] RESET_ROT_STEP    = 32'h0000_8900;
   localparam logic [31:0] RESET_FREQ_OFFSET = 32'h0000_000B;
 
   localparam int STATUS_COMMIT_PENDING = 0;
@@ -833,6 +833,23 @@ module charoite_cic_tb;
       @(core_tick);
   endtask
 
+  // Offers one line at this core_clk tick, without the events due before it,
+  // and returns at the tick after the edge that takes it.
+  task automatic offer_line(input int set, input int line);
+    input_line = line;
+    in_valid  <= 1'b1;
+    in_symbol <= stimulus[set][line][77:74];
+    in_bin    <= stimulus[set][line][73:64];
+    in_data   <= stimulus[set][line][63:0];
+    do
+      @(core_tick);
+    while (edge_in_ready !== 1'b1);
+    accept_cycle[line]  = core_cycle;
+    input_accepted_line = line;
+    last_progress_cycle = core_cycle;
+    in_valid <= 1'b0;
+  endtask
+
   // ==========================================================================
   // Output stream
   // ==========================================================================
@@ -1388,6 +1405,56 @@ module charoite_cic_tb;
   endtask
 
   // ==========================================================================
+  // Run: symbol after a pair held back
+  // ==========================================================================
+
+  // With freq_offset at 22 no tone reaches bins 0 to 3, so the canceller reads
+  // the first ring word of a resampling pass one cycle before it writes back
+  // word 304 of the previous pass, in the same bank. Two odd bins of the
+  // symbol after the pair are held back so that their ring writes take that
+  // bank in that cycle, at the second and fourth passes, and push the read
+  // onto the write-back. The delays count from the edge that takes the pair's
+  // last bin and are tuned to the present schedule.
+  localparam int HELD_FIRST_BIN    = 9;
+  localparam int HELD_FIRST_DELAY  = 14226;
+  localparam int HELD_SECOND_BIN   = 13;
+  localparam int HELD_SECOND_DELAY = 22829;
+
+  task automatic offer_held_line(input int line, input longint edge_cycle);
+    while (core_cycle < edge_cycle - 1)
+      @(core_tick);
+    offer_line(0, line);
+    if (accept_cycle[line] != edge_cycle)
+      report_error($sformatf("held bin taken at core cycle %0d, planned for %0d", accept_cycle[line], edge_cycle));
+  endtask
+
+  task automatic run_held_symbol();
+    int     pair;
+    int     segment;
+    int     held;
+    longint last_accept;
+
+    cycle_limit = 40 * longint'(stimulus_count[0] + expected_count[0]) + 200000;
+    pair = first_cancelled_pair(0);
+    if (pair < 0)
+      fail("case has no cancelled pair");
+    segment = pair_segment[0][pair];
+    held    = segment_first[0][segment + 1] + BINS;
+    if (segment + 2 >= segment_count[0] || segment_first[0][segment + 2] != held || !segment_whole[0][segment + 2])
+      fail("case has no whole symbol right after its cancelled pair");
+
+    output_mode = MODE_BURST;
+    reset_block();
+    drive_lines(0, 0, held + HELD_FIRST_BIN, MODE_BURST);
+    last_accept = accept_cycle[held - 1];
+    offer_held_line(held + HELD_FIRST_BIN, last_accept + HELD_FIRST_DELAY);
+    drive_lines(0, held + HELD_FIRST_BIN + 1, held + HELD_SECOND_BIN, MODE_BURST);
+    offer_held_line(held + HELD_SECOND_BIN, last_accept + HELD_SECOND_DELAY);
+    drive_lines(0, held + HELD_SECOND_BIN + 1, stimulus_count[0], MODE_BURST);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run: registers
   // ==========================================================================
 
@@ -1400,6 +1467,9 @@ module charoite_cic_tb;
   localparam int STEP_STROBE   = 4;
   localparam int STEP_TOGETHER = 5;
   localparam int STEP_HELD     = 6;
+  localparam int STEP_SPLIT    = 7;
+  localparam int STEP_QUEUED   = 8;
+  localparam int STEP_TIMED    = 9;
 
   int          step_count;
   int          step_kind     [STEP_DEPTH];
@@ -1436,6 +1506,19 @@ module charoite_cic_tb;
   // and whether the symbol is expected at the output.
   function automatic void add_symbol(input logic [3:0] symbol, input int jump_after, input bit passes);
     add_step(STEP_SYMBOL, 12'(jump_after), {28'd0, symbol}, 4'hF, {1'b0, passes});
+  endfunction
+
+  // Write with the address (address_first 1) or the data leading by lead
+  // axi_clk cycles.
+  function automatic void add_split(input logic [11:0] address, input logic [31:0] data, input bit address_first,
+                                    input int lead);
+    add_step(STEP_SPLIT, address, data, 4'(lead), {1'b0, address_first});
+  endfunction
+
+  // Symbol 0 whose bin 0 is taken lead cycles after the edge that samples
+  // the strobes.
+  function automatic void add_timed(input int lead, input bit frame, input bit slot);
+    add_step(STEP_TIMED, 12'(lead), {30'd0, slot, frame}, 4'hF, OKAY);
   endfunction
 
   function automatic void add_status(input bit framed, input bit missed, input bit tag_error, input int slot,
@@ -1556,6 +1639,16 @@ module charoite_cic_tb;
     add_step(STEP_TOGETHER, ADDRESS_CELL_ID, 32'h00AB_0123, 4'hF, OKAY);
     add_step(STEP_HELD, ADDRESS_TAP_STEP, 32'h0000_0FED, 4'hF, OKAY);
 
+    // write address and data on different edges, and a write queued behind
+    // a held response
+    add_split(ADDRESS_ROT_STEP, 32'h0000_2468, 1, 1);
+    add_split(ADDRESS_FREQ_OFFSET, 32'h0000_0013, 1, 6);
+    add_split(ADDRESS_TAP_STEP, 32'h0000_0ACE, 0, 1);
+    add_split(ADDRESS_KERNEL + 12'h0A8, 32'h0123_0456, 0, 6);
+    add_step(STEP_QUEUED, ADDRESS_TAP_STEP, 32'h0000_3C5A, 4'hF, OKAY);
+    add_configuration_reads();
+    add_shadow(ADDRESS_KERNEL + 12'h0A8);
+
     // framing, slot count and strobe checks on the stream
     add_write(ADDRESS_CONTROL, 32'h0000_0020, 4'hF, OKAY);
     add_status(0, 0, 0, 0, 0);
@@ -1606,16 +1699,27 @@ module charoite_cic_tb;
     add_status(1, 0, 0, 2, 0);
     add_write(ADDRESS_CONTROL, 32'h0000_0040, 4'hF, OKAY);
     add_shadow(ADDRESS_CONTROL);
+
+    // strobes sampled 8 cycles before bin 0 mark that symbol 0, and a
+    // strobe_frame sampled 7 cycles before marks the next one
+    add_timed(8, 0, 1);
+    add_status(1, 0, 0, 3, 0);
+    add_step(STEP_STROBE, 12'd0, 32'd0, 4'hF, OKAY);
+    add_timed(7, 1, 0);
+    add_status(1, 0, 0, 4, 0);
+    add_timed(8, 0, 1);
+    add_status(1, 0, 0, 0, 0);
+    add_symbol(4'd1, 0, 1);
+    add_timed(8, 1, 1);
+    add_status(1, 0, 0, 0, 0);
   endfunction
 
   // Appends one symbol of random bins to set 0, and to its expected output
   // when it is to pass through.
-  task automatic stream_symbol(input logic [3:0] symbol, input int jump_after, input bit passes);
+  task automatic append_symbol(input logic [3:0] symbol, input int jump_after, input bit passes);
     logic [63:0] data;
     int          bin;
-    int          first;
-    first = stimulus_count[0];
-    bin   = 0;
+    bin = 0;
     while (bin < BINS) begin
       input_random = next_random(input_random);
       data[31:0]   = input_random;
@@ -1629,7 +1733,39 @@ module charoite_cic_tb;
       end
       bin = (jump_after > 0 && bin == jump_after) ? bin + 11 : bin + 1;
     end
+  endtask
+
+  task automatic stream_symbol(input logic [3:0] symbol, input int jump_after, input bit passes);
+    int first;
+    first = stimulus_count[0];
+    append_symbol(symbol, jump_after, passes);
     drive_lines(0, first, stimulus_count[0], MODE_BURST);
+  endtask
+
+  // Pulses the strobes for one axi_clk cycle and offers bin 0 of a symbol 0
+  // so that the edge lead cycles after the sampling edge takes it.
+  task automatic timed_symbol(input int lead, input bit frame, input bit slot);
+    int     first;
+    longint sample_cycle;
+    first = stimulus_count[0];
+    append_symbol(4'd0, 0, 1);
+    repeat (20) @(core_tick);
+
+    @(axi_tick);
+    strobe_frame <= frame;
+    strobe_slot  <= slot;
+    sample_cycle = core_cycle + 2;
+    @(axi_tick);
+    strobe_frame <= 1'b0;
+    strobe_slot  <= 1'b0;
+
+    while (core_cycle < sample_cycle + lead - 1)
+      @(core_tick);
+    offer_line(0, first);
+    if (accept_cycle[first] != sample_cycle + lead)
+      report_error($sformatf("bin 0 taken %0d cycles after the strobe sample, not %0d",
+                             accept_cycle[first] - sample_cycle, lead));
+    drive_lines(0, first + 1, stimulus_count[0], MODE_BURST);
   endtask
 
   // Write and read of one register presented at the same edge.
@@ -1682,6 +1818,61 @@ module charoite_cic_tb;
       report_error($sformatf("held read of %03h gave %08h %b", address, read_data, response));
   endtask
 
+  // Write whose address and data channels complete on different edges.
+  task automatic split_write(input logic [11:0] address, input logic [31:0] data, input bit address_first,
+                             input int lead);
+    logic [1:0] response;
+    int         waited;
+    @(axi_tick);
+    for (int channel = 0; channel < 2; channel++) begin
+      if (channel == 1)
+        repeat (lead) @(axi_tick);
+      if (address_first == (channel == 0)) begin
+        s_axi_awvalid <= 1'b1;
+        s_axi_awaddr  <= address;
+      end else begin
+        s_axi_wvalid <= 1'b1;
+        s_axi_wdata  <= data;
+        s_axi_wstrb  <= 4'hF;
+      end
+      waited = 0;
+      do begin
+        @(axi_tick);
+        waited++;
+        if (waited > AXI_WAIT_LIMIT)
+          fail($sformatf("split write to %03h not accepted", address));
+      end while (address_first == (channel == 0) ? edge_awready !== 1'b1 : edge_wready !== 1'b1);
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid  <= 1'b0;
+    end
+    axi_write_response(response);
+    if (response !== OKAY)
+      report_error($sformatf("write to %03h with the %s leading by %0d answered %b", address,
+                             address_first ? "address" : "data", lead, response));
+    shadow_write(address, data);
+  endtask
+
+  // A second write taken while the first one's response is held, then both
+  // responses in order.
+  task automatic queued_writes(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] first_response;
+    logic [1:0] second_response;
+    s_axi_bready <= 1'b0;
+    @(axi_tick);
+    axi_write_handshake(address, data, 4'hF);
+    while (edge_bvalid !== 1'b1)
+      @(axi_tick);
+    axi_write_handshake(address + 12'h004, ~data, 4'hF);
+    repeat (5) @(axi_tick);
+    s_axi_bready <= 1'b1;
+    axi_write_response(first_response);
+    axi_write_response(second_response);
+    if (first_response !== OKAY || second_response !== OKAY)
+      report_error($sformatf("queued writes to %03h answered %b and %b", address, first_response, second_response));
+    shadow_write(address, data);
+    shadow_write(address + 12'h004, ~data);
+  endtask
+
   task automatic run_steps();
     logic [31:0] data;
     logic [31:0] expected_data;
@@ -1708,6 +1899,10 @@ module charoite_cic_tb;
         STEP_STROBE:   pulse_strobe(step_data[step][0]);
         STEP_TOGETHER: write_read_together(step_address[step], step_data[step]);
         STEP_HELD:     held_responses(step_address[step], step_data[step]);
+        STEP_SPLIT:    split_write(step_address[step], step_data[step], step_response[step][0],
+                                   int'(step_strobe[step]));
+        STEP_QUEUED:   queued_writes(step_address[step], step_data[step]);
+        STEP_TIMED:    timed_symbol(int'(step_address[step]), step_data[step][0], step_data[step][1]);
         default:       fail("unknown step");
       endcase
   endtask
@@ -1831,6 +2026,7 @@ module charoite_cic_tb;
       "axi_reset":       run_axi_reset();
       "midsymbol_reset": run_midsymbol_reset();
       "registers":       run_registers();
+      "cell_ids":        run_held_symbol();
       default:           run_case(MODE_BURST, MODE_BURST);
     endcase
   end
