@@ -372,7 +372,7 @@ module cic_regs (
             pending_pair0_symbol <= 4'd0;
             pending_pair1_symbol <= 4'd8;
             pending_tap_step     <= 16'd328;
-            pending_rot_step     <= 16'd35073;
+            pending_rot_step     <= 16'd35072;
             pending_freq_offset  <= 5'd11;
         end else if (write_apply) begin
             case (request_address)
@@ -439,7 +439,7 @@ module cic_regs (
             pair0_symbol <= 4'd0;
             pair1_symbol <= 4'd8;
             tap_step     <= 16'd328;
-            rot_step     <= 16'd35073;
+            rot_step     <= 16'd35072;
             freq_offset  <= 5'd11;
         end else if (config_copy) begin
             cell_enable  <= pending_cell_enable;
