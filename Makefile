@@ -68,6 +68,7 @@ $(PLACE_DIR)/9_placed.odb:      $(PLACE_DIR)/8_scan_stitch.odb
 .SECONDARY:
 
 include tools/tools.mk
+include tools/checks.mk
 
 # ----------------------------------------------------------------------------
 # Targets
