@@ -49,8 +49,10 @@ test that does not exist yet is marked open.
      - high
      - ``scan_en`` is held at 0 only in ``func`` and timed as an input in
        ``scan_shift``, with a buffer tree.
-     - Early sign-off in CI (``scan_shift`` constraints) and the scan shift
-       simulation (open).
+     - Early sign-off in CI (``scan_shift`` constraints), and the scan shift
+       simulation through all 16 chains of the placed netlist
+       (``make scan-check``). Timing of ``scan_en`` in the whole sign-off run
+       is open.
    * - DR-4
      - Clock pins delivered 30 ps apart break a path signed off with 15 ps of
        hold slack.
