@@ -503,3 +503,13 @@ The stream ports are registered, and ``core_rst_n`` reaches the stream
 handshake registers directly. Paths between ``core_clk`` and ``axi_clk`` are
 one ``core_clk`` period with 20 ps more uncertainty. There is no multicycle
 or false path.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit ``78b8d5a``. At that commit synthesis gives
+59,106 cells with 9,114.0 um2 of cell area, besides the 9,983.0 um2 of the
+seven SRAMs. At 54 % utilization and the 3:1 aspect ratio this sets the core
+at 325.728 x 109.080 um and the die at 327.888 x 111.240 um, as derived in
+section 8. A later change to the RTL needs a reason from a report, a review
+or a failing test, and is recorded in ``runs/``.
