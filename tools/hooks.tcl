@@ -18,3 +18,8 @@ proc report_routability {file} {
 proc report_misses {scene file} {
     report_failing_paths -format tsv -slack_max 0 -scene $scene -file $file
 }
+
+# Mends the markers that detailed routing leaves and opens wire rings.
+proc mend_route_markers {} {
+    finish_route
+}

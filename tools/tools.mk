@@ -8,6 +8,7 @@ PNR       = laypnr
 EQCHECK   = eqcheck
 SIMULATOR = poppy
 VIEWER    = openroad
+STREAM    = klayout
 SIGNOFF   = signoff
 
 # Fixed so that runs repeat: 4 beside other work, 8 in CI, 8 at most.
@@ -90,6 +91,27 @@ $(PLACE_DIR)/reports/drop.rpt: $(PLACE_DIR)/9_placed.odb
 	@grep -E '^(Net|Total power|Supply voltage|Worstcase|Average|Percentage)' $(PLACE_DIR)/ir_drop.log > $@
 	@cat $@
 
+# The last stage writes the final database, DEF and netlist beside its own.
+$(FINAL_DEF): $(PLACE_DIR)/14_finish.odb
+	@test -f $@
+
+GDS_LEFS  = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+              asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef)
+GDS_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+              asap7sc7p5t_28_SL_220121a.gds)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+	@echo "GDS: $@"
+	@$(STREAM) -zz -r scripts/merge_gds.py -rd design_def=$(FINAL_DEF) -rd out_gds=$@ \
+	    -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	    -rd kit_cells='.*_ASAP7_75t_(L|R|SL)$$' -rd empty='fakeram.*' -rd top=$(DESIGN) \
+	    > $(FINAL_DIR)/merge_gds.log 2>&1 || { rm -f $@; tail -20 $(FINAL_DIR)/merge_gds.log; exit 1; }
+	@grep -E '^merge_gds' $(FINAL_DIR)/merge_gds.log
+
+$(FINAL_DIR)/routed.png: $(FINAL_DEF)
+	@DEF=$(FINAL_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit flow/picture.tcl \
+	    > $(FINAL_DIR)/routed.picture.log 2>&1 || { tail -20 $(FINAL_DIR)/routed.picture.log; exit 1; }
+
 $(PLACE_DIR)/units.png: $(PLACE_DIR)/9_placed.odb
 	@DEF=$(PLACED_DEF) SITES=$(PLACE_DIR)/bitslice_sites.tsv PICTURE=$@ $(VIEWER) -no_init -exit flow/unit_map.tcl \
 	    > $(PLACE_DIR)/units.log 2>&1 || { tail -20 $(PLACE_DIR)/units.log; exit 1; }
@@ -102,7 +124,13 @@ $(PLACE_DIR)/%.png: $(PLACE_DIR)/%.odb
 # Checks
 # ----------------------------------------------------------------------------
 CHECK_FLOORPLAN = $(VIEWER) -no_init -exit scripts/check_floorplan.tcl
+CHECK_CLOCKS    = $(VIEWER) -no_init -exit scripts/check_clocks.tcl
+CHECK_SITES     = $(VIEWER) -no_init -exit scripts/check_sites.tcl
 RUN_EARLY       = $(SIGNOFF) run -j $(THREADS) $(SIGNOFF_CONFIG) --early
+
+# The whole run takes most of the memory, so it gets four jobs and must
+# run alone.
+RUN_SIGNOFF     = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR)
 
 # Equivalence of the placed netlist with the RTL. The checker refuses links
 # and inputs in its own folder, so it runs in the real build folder with
