@@ -21,9 +21,13 @@ SYNTH_DIR     ?= $(BUILD)/synth
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN).v
 PLACE_DIR     ?= $(BUILD)/place
 PLACED_DEF     = $(PLACE_DIR)/placed.def
+FINAL_DIR     ?= $(BUILD)/final
+FINAL_DEF      = $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS      = $(FINAL_DIR)/$(DESIGN).gds
+SIGNOFF_DIR   ?= $(BUILD)/signoff/full
 EQ_BUDGET     ?= 600
 
-export FUNC_SDC SHIFT_SDC SYNTH_NETLIST PLACE_DIR
+export FUNC_SDC SHIFT_SDC SYNTH_NETLIST PLACE_DIR FINAL_DIR
 
 # Units for the cell count, as unit:module
 UNITS = stream:cic_stream_in stream:cic_ring stream:cic_canceller stream:cic_stream_out \
@@ -33,7 +37,8 @@ UNITS = stream:cic_stream_in stream:cic_ring stream:cic_canceller stream:cic_str
 # ----------------------------------------------------------------------------
 # Layout stages, each read from the one before
 # ----------------------------------------------------------------------------
-STAGES = 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_bitslice 7_global 8_scan_stitch 9_placed
+STAGES = 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_bitslice 7_global 8_scan_stitch 9_placed \
+         10_clock_tree 11_repaired 12_global_route 13_detail_route 14_finish
 
 script_1_floorplan   = floorplan
 script_2_macros      = macros
@@ -44,6 +49,11 @@ script_6_bitslice    = bitslice
 script_7_global      = global_place
 script_8_scan_stitch = scan_stitch
 script_9_placed      = repair
+script_10_clock_tree    = clock_tree
+script_11_repaired      = repair_clock
+script_12_global_route  = global_route
+script_13_detail_route  = detail_route
+script_14_finish        = finish
 
 previous_1_floorplan   = $(SYNTH_DIR)/synth.key
 previous_2_macros      = $(PLACE_DIR)/1_floorplan.key
@@ -54,6 +64,11 @@ previous_6_bitslice    = $(PLACE_DIR)/5_scan_swap.key
 previous_7_global      = $(PLACE_DIR)/6_bitslice.key
 previous_8_scan_stitch = $(PLACE_DIR)/7_global.key
 previous_9_placed      = $(PLACE_DIR)/8_scan_stitch.key
+previous_10_clock_tree    = $(PLACE_DIR)/9_placed.key
+previous_11_repaired      = $(PLACE_DIR)/10_clock_tree.key
+previous_12_global_route  = $(PLACE_DIR)/11_repaired.key
+previous_13_detail_route  = $(PLACE_DIR)/12_global_route.key
+previous_14_finish        = $(PLACE_DIR)/13_detail_route.key
 
 $(PLACE_DIR)/1_floorplan.odb:   $(SYNTH_NETLIST)
 $(PLACE_DIR)/2_macros.odb:      $(PLACE_DIR)/1_floorplan.odb
@@ -64,6 +79,11 @@ $(PLACE_DIR)/6_bitslice.odb:    $(PLACE_DIR)/5_scan_swap.odb
 $(PLACE_DIR)/7_global.odb:      $(PLACE_DIR)/6_bitslice.odb
 $(PLACE_DIR)/8_scan_stitch.odb: $(PLACE_DIR)/7_global.odb
 $(PLACE_DIR)/9_placed.odb:      $(PLACE_DIR)/8_scan_stitch.odb
+$(PLACE_DIR)/10_clock_tree.odb:   $(PLACE_DIR)/9_placed.odb
+$(PLACE_DIR)/11_repaired.odb:     $(PLACE_DIR)/10_clock_tree.odb
+$(PLACE_DIR)/12_global_route.odb: $(PLACE_DIR)/11_repaired.odb
+$(PLACE_DIR)/13_detail_route.odb: $(PLACE_DIR)/12_global_route.odb
+$(PLACE_DIR)/14_finish.odb:       $(PLACE_DIR)/13_detail_route.odb
 
 .SECONDARY:
 
@@ -73,7 +93,8 @@ include tools/checks.mk
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth synth-units floorplan place pictures congestion ir-drop check-floorplan early equivalence ci-flow
+.PHONY: synth synth-units floorplan place clock-tree route final pictures congestion ir-drop check-floorplan \
+        check-clocks check-sites early equivalence ci-flow signoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -84,7 +105,14 @@ floorplan: $(PLACE_DIR)/4_grid.odb
 
 place: $(PLACE_DIR)/9_placed.odb
 
-pictures: $(PLACE_DIR)/4_grid.png $(PLACE_DIR)/9_placed.png $(PLACE_DIR)/units.png
+clock-tree: $(PLACE_DIR)/11_repaired.odb
+
+route: $(PLACE_DIR)/13_detail_route.odb
+
+# The layout alone, from synthesis to the GDS
+final: $(FINAL_GDS)
+
+pictures: $(PLACE_DIR)/4_grid.png $(PLACE_DIR)/9_placed.png $(PLACE_DIR)/units.png $(FINAL_DIR)/routed.png
 
 congestion: $(PLACE_DIR)/reports/congestion.rpt
 
@@ -94,10 +122,29 @@ check-floorplan: $(PLACE_DIR)/9_placed.odb
 	@PLACE_DIR=$(PLACE_DIR) $(CHECK_FLOORPLAN) > $(PLACE_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	    grep -E '^(check|FAIL|PASS)' $(PLACE_DIR)/check_floorplan.log; exit $$status
 
+check-clocks: $(FINAL_DEF)
+	@DEF=$(FINAL_DEF) $(CHECK_CLOCKS) > $(FINAL_DIR)/check_clocks.log 2>&1; status=$$?; \
+	    grep -E '^(ss|ff|check|FAIL|PASS)' $(FINAL_DIR)/check_clocks.log; exit $$status
+
+check-sites: $(FINAL_DEF)
+	@DEF=$(FINAL_DEF) PLACE_DIR=$(PLACE_DIR) $(CHECK_SITES) > $(FINAL_DIR)/check_sites.log 2>&1; status=$$?; \
+	    grep -E '^(check|FAIL|PASS)' $(FINAL_DIR)/check_sites.log; exit $$status
+
 early: $(PLACE_DIR)/9_placed.odb
 	$(RUN_EARLY) $(PLACED_DEF)
 
 equivalence: equivalence-run
+
+# Every stage to the GDS, the project's own checks, then the whole sign-off
+# run. Each part runs even when one before it fails; the status is the worst.
+signoff: final
+	@status=0; \
+	for target in check-floorplan check-clocks check-sites; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	$(RUN_SIGNOFF) > $(BUILD)/signoff_full.log 2>&1 || status=1; \
+	tail -40 $(BUILD)/signoff_full.log; \
+	echo "signoff: exit $$status"; exit $$status
 
 ci-flow:
 	@start=$$(date +%s); \

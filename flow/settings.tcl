@@ -91,7 +91,9 @@ set tap_distance 25
 set pin_layer_west  M4
 set pin_layer_south M5
 set pin_layer_north M5
-set pin_size        {0.048 0.600}
+# Ports are 24 nm wide, the least width of the M4 and M5 width tables. The
+# router's check found 48 nm ports in breach of them.
+set pin_size        {0.024 0.600}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -151,3 +153,59 @@ set report_units {
     u_estimator u_resampler u_crs_gen u_regs u_sequencer u_stream_in u_ring. u_canceller u_stream_out
     u_ring_bank u_tone_ant u_delay_profile
 }
+
+# ----------------------------------------------------------------------------
+# Fast corner
+# ----------------------------------------------------------------------------
+# FF at 0.77 V and 0 C, for hold. The SRAMs keep their typical view.
+set liberty_files_ff {}
+foreach vt {LVT RVT SLVT} {
+    lappend liberty_files_ff \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend liberty_files_ff $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Times in ps. The SRAM lead is judged at FF, where it is smallest. The
+# first tap is chosen at SS, with an estimate of its two buffers.
+set clock_buffer         BUFx12_ASAP7_75t_L
+set clock_root_buffer    BUFx12_ASAP7_75t_L
+set clock_delay_buffer   BUFx4f_ASAP7_75t_L
+set clock_wire_layer     M5
+set clock_max_skew       30
+set clock_sram_lead_ff   36
+set clock_sram_lead_ss   55
+set clock_sram_spread    30
+set clock_sram_tap_delay 80
+set clock_balance_step   10
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+set repair_hold_margin         10
+set repair_hold_buffer_percent 30
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_layer_adjustments {M2 0.35 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+set route_time_limit        3600
+set route_rc_rules          $platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+# Each row takes the fill of its own threshold implant.
+set filler_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/final"}]

@@ -8,3 +8,5 @@ rtl-2,committed RTL,placed,20.0,0.0,405.8,-3.7,103,1,0,20519,62773,4.0,rtl_first
 rtl-3,committed RTL,placed,21.8,0.0,395.9,-3.7,100,0,0,20526,62718,3.3,rtl_first_placement.rst
 rtl-4,committed RTL,placed,18.9,0.0,430.3,5.4,104,1,0,20523,62754,3.1,rtl_first_placement.rst
 rtl-5,committed RTL,placed,19.0,0.0,406.9,-15.6,111,0,0,20546,62923,3.6,synthesis_margin.rst
+route-1,committed RTL,detailed route,11.1,0.0,219.0,10.2,,0,0,,66474,3.4,routing.rst
+route-2,committed RTL,GDS,16.4,0.0,248.8,9.8,,0,0,20924,65963,0.2,routing.rst
