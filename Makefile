@@ -139,9 +139,10 @@ equivalence: equivalence-run
 # run. Each part runs even when one before it fails; the status is the worst.
 signoff: final
 	@status=0; \
-	for target in check-floorplan check-clocks check-sites; do \
+	for target in check-floorplan check-clocks check-sites xcheck; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
+	$(MAKE) --no-print-directory scan-check CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
 	$(RUN_SIGNOFF) > $(BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_full.log; \
 	echo "signoff: exit $$status"; exit $$status
