@@ -13,7 +13,8 @@ Charoite-CIC design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below was fixed in the plan before design work, and
 the last column names the testbench run or the script that covers it. A
-test that does not exist yet is marked open.
+test that does not exist yet is marked open. Figures name the run that
+made them.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -51,16 +52,18 @@ test that does not exist yet is marked open.
        ``scan_shift``, with a buffer tree.
      - Early sign-off in CI (``scan_shift`` constraints), and the scan shift
        simulation through all 16 chains of the placed netlist
-       (``make scan-check``). Timing of ``scan_en`` in the whole sign-off run
-       is open.
+       (``make scan-check``, also on the routed netlist). The whole sign-off
+       run of ``route-2`` times ``scan_en`` paths in ``scan_shift`` and
+       passes its slack check.
    * - DR-4
      - Clock pins delivered 30 ps apart break a path signed off with 15 ps of
        hold slack.
      - high
      - The chip delivers the pins within 20 ps, and ``func`` adds 20 ps of
        uncertainty between the clocks both ways.
-     - ``func`` constraints, and the whole sign-off run's timing report
-       (open).
+     - The whole sign-off run of ``route-2``: its ``func`` setup reports at
+       SS and FF show 50 ps of inter-clock uncertainty (30 ps plus 20 ps) on
+       paths between the clocks, and slack passes.
    * - DR-5
      - A configuration write between the halves of a pair mixes two
        configurations.
@@ -86,20 +89,23 @@ test that does not exist yet is marked open.
      - high
      - M7 straps join the mesh to the lower grid; sign-off feeds each net at
        the ends of its M9 straps.
-     - Grid and drop checks of the whole sign-off run (open).
+     - The whole sign-off run of ``route-2``, fed at the 90 strap ends of
+       each net: grid passes, and the static drop is 0.55 % on VDD and
+       0.59 % on VSS (an estimate, since the SRAM power is typical).
    * - DR-9
      - The 64x256 data pins lie on every M4 track, too dense for a register
        a row.
      - medium
      - Register blocks of about six columns by 45 rows in pin order.
-     - Site check of the scripted registers after routing (open).
+     - ``scripts/check_sites.tcl`` on the routed layout of ``route-2``: 0 of
+       1,744 scripted registers off their sites.
    * - DR-10
      - An early SRAM clock of 50 ps at the slow corner shrinks to 29 ps at the
        fast one.
      - medium
      - The offset is specified at the fast corner, at least 30 ps.
-     - Hold at the fast corner in the whole sign-off run and the skew script
-       (open).
+     - The whole sign-off run of ``route-2`` (hold at FF +8.4 ps) and
+       ``scripts/check_clocks.tcl`` (SRAM clock pins 36.7 ps early at FF).
 
 2 Cases from a second reading
 =============================
