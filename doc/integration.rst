@@ -72,5 +72,7 @@ drop to that, so the chip's budget must leave room for both.
 ================
 
 The hand-off consists of GDS, LEF, Liberty timing models at SS and FF, the
-netlist, SPEF and the SDC of both modes, with the placement script. None of
-these views is built yet: the layout has reached placement.
+netlist, SPEF and the SDC of both modes, with the placement script. ``make
+final`` builds the GDS, the final DEF and the netlist, and the SDC of both
+modes stand in ``constraints/``. The LEF, Liberty and SPEF views are not
+built yet.
