@@ -3,7 +3,7 @@
 # Clock skew, insertion and SRAM lead of a layout
 # ============================================================================
 # Run by openroad from the repository root. DEF names the layout (default
-# the final one); a DEF without routes is timed on placement estimates.
+# the final one). A DEF without routes is timed on placement estimates.
 
 source flow/settings.tcl
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/final/charoite_cic.def"}]
@@ -70,7 +70,7 @@ proc arrival {pin scene clock} {
     return ""
 }
 
-# Register clock pins by clock; SRAMs and clock gates are no registers.
+# Register clock pins by clock, without SRAMs and clock gates
 set registers {}
 foreach clock {core_clk axi_clk} {
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {

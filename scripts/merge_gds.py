@@ -44,7 +44,7 @@ for path in cells.split():
         target.copy_tree(source)
         replaced.add(source.name)
 
-# Cells of the kit must have found their layout; the SRAMs have none and
+# Cells of the kit must have found their layout. The SRAMs have none and
 # stay empty.
 allowed_empty = re.compile(empty)
 kit_cell = re.compile(kit_cells)
