@@ -38,7 +38,7 @@ UNITS = stream:cic_stream_in stream:cic_ring stream:cic_canceller stream:cic_str
 # Layout stages, each read from the one before
 # ----------------------------------------------------------------------------
 STAGES = 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_bitslice 7_global 8_scan_stitch 9_placed \
-         10_clock_tree 11_repaired 12_global_route 13_detail_route 14_finish
+         10_clock_tree 11_repaired 12_global_route 13_detail_route 14_eco 15_finish
 
 script_1_floorplan   = floorplan
 script_2_macros      = macros
@@ -53,7 +53,8 @@ script_10_clock_tree    = clock_tree
 script_11_repaired      = repair_clock
 script_12_global_route  = global_route
 script_13_detail_route  = detail_route
-script_14_finish        = finish
+script_14_eco           = eco
+script_15_finish        = finish
 
 previous_1_floorplan   = $(SYNTH_DIR)/synth.key
 previous_2_macros      = $(PLACE_DIR)/1_floorplan.key
@@ -68,7 +69,8 @@ previous_10_clock_tree    = $(PLACE_DIR)/9_placed.key
 previous_11_repaired      = $(PLACE_DIR)/10_clock_tree.key
 previous_12_global_route  = $(PLACE_DIR)/11_repaired.key
 previous_13_detail_route  = $(PLACE_DIR)/12_global_route.key
-previous_14_finish        = $(PLACE_DIR)/13_detail_route.key
+previous_14_eco           = $(PLACE_DIR)/13_detail_route.key
+previous_15_finish        = $(PLACE_DIR)/14_eco.key
 
 $(PLACE_DIR)/1_floorplan.odb:   $(SYNTH_NETLIST)
 $(PLACE_DIR)/2_macros.odb:      $(PLACE_DIR)/1_floorplan.odb
@@ -83,7 +85,8 @@ $(PLACE_DIR)/10_clock_tree.odb:   $(PLACE_DIR)/9_placed.odb
 $(PLACE_DIR)/11_repaired.odb:     $(PLACE_DIR)/10_clock_tree.odb
 $(PLACE_DIR)/12_global_route.odb: $(PLACE_DIR)/11_repaired.odb
 $(PLACE_DIR)/13_detail_route.odb: $(PLACE_DIR)/12_global_route.odb
-$(PLACE_DIR)/14_finish.odb:       $(PLACE_DIR)/13_detail_route.odb
+$(PLACE_DIR)/14_eco.odb:          $(PLACE_DIR)/13_detail_route.odb
+$(PLACE_DIR)/15_finish.odb:       $(PLACE_DIR)/14_eco.odb
 
 .SECONDARY:
 
@@ -93,8 +96,8 @@ include tools/checks.mk
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth synth-units floorplan place clock-tree route final pictures congestion ir-drop check-floorplan \
-        check-clocks check-sites early equivalence ci-flow signoff
+.PHONY: synth synth-units floorplan place clock-tree route eco final pictures congestion ir-drop check-floorplan \
+        check-floorplan-broken check-clocks check-sites early equivalence ci-flow signoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -109,10 +112,13 @@ clock-tree: $(PLACE_DIR)/11_repaired.odb
 
 route: $(PLACE_DIR)/13_detail_route.odb
 
+eco: $(PLACE_DIR)/14_eco.odb
+
 # The layout alone, from synthesis to the GDS
 final: $(FINAL_GDS)
 
-pictures: $(PLACE_DIR)/4_grid.png $(PLACE_DIR)/9_placed.png $(PLACE_DIR)/units.png $(FINAL_DIR)/routed.png
+pictures: $(PLACE_DIR)/4_grid.png $(PLACE_DIR)/9_placed.png $(PLACE_DIR)/units.png $(FINAL_DIR)/routed.png \
+          $(FINAL_DIR)/units.png
 
 congestion: $(PLACE_DIR)/reports/congestion.rpt
 
@@ -121,6 +127,19 @@ ir-drop: $(PLACE_DIR)/reports/drop.rpt
 check-floorplan: $(PLACE_DIR)/9_placed.odb
 	@PLACE_DIR=$(PLACE_DIR) $(CHECK_FLOORPLAN) > $(PLACE_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	    grep -E '^(check|FAIL|PASS)' $(PLACE_DIR)/check_floorplan.log; exit $$status
+
+# The placed DEF with its die 2.112 um wider, which the check must refuse
+check-floorplan-broken: $(PLACE_DIR)/9_placed.odb
+	@mkdir -p $(BUILD)/checks/floorplan_broken
+	@sed -e 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 330000 111240 ) ;/' $(PLACED_DEF) > $(BUILD)/checks/floorplan_broken/placed.def
+	@PLACE_DIR=$(PLACE_DIR) DEF=$(BUILD)/checks/floorplan_broken/placed.def $(CHECK_FLOORPLAN) \
+	    > $(BUILD)/checks/floorplan_broken/check.log 2>&1; status=$$?; \
+	grep -E '^check outline' $(BUILD)/checks/floorplan_broken/check.log; \
+	if [ $$status -ne 0 ] && grep -q -E '^check outline +FAIL' $(BUILD)/checks/floorplan_broken/check.log; then \
+	    echo "check-floorplan: wider die refused"; \
+	else \
+	    echo "check-floorplan: wider die not caught (exit $$status)"; exit 1; \
+	fi
 
 check-clocks: $(FINAL_DEF)
 	@DEF=$(FINAL_DEF) $(CHECK_CLOCKS) > $(FINAL_DIR)/check_clocks.log 2>&1; status=$$?; \
@@ -149,7 +168,7 @@ signoff: final
 
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory synth place check-floorplan early equivalence; status=$$?; \
+	$(MAKE) --no-print-directory synth place check-floorplan check-floorplan-broken early equivalence; status=$$?; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 # ----------------------------------------------------------------------------

@@ -65,24 +65,9 @@ proc block {} { ord::get_db_block }
 proc microns {value} { expr {double($value) / [[block] getDbUnitsPerMicron]} }
 proc dbu {value}     { expr {round($value * [[block] getDbUnitsPerMicron])} }
 
-# Zone bounds west to east, as {name x0 x1} in um, scaled to the core.
+# Zone bounds west to east, as {name x0 x1} in um
 proc zone_bounds {} {
-    set core [[block] getCoreArea]
-    set x0 [microns [$core xMin]]
-    set width [expr {[microns [$core xMax]] - $x0}]
-    set fixed 0.0
-    set scaled 0.0
-    foreach {name size kind} $::floorplan_zones {
-        if {$kind eq "fixed"} { set fixed [expr {$fixed + $size}] } else { set scaled [expr {$scaled + $size}] }
-    }
-    set factor [expr {($width - $fixed) / $scaled}]
-    set bounds {}
-    foreach {name size kind} $::floorplan_zones {
-        set size [expr {$kind eq "fixed" ? $size : $size * $factor}]
-        lappend bounds $name $x0 [expr {$x0 + $size}]
-        set x0 [expr {$x0 + $size}]
-    }
-    return $bounds
+    return $::floorplan_zones
 }
 
 proc zone {name} {

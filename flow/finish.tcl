@@ -4,7 +4,7 @@
 # ============================================================================
 
 source flow/common.tcl
-open_stage_corners 13_detail_route
+open_stage_corners 14_eco
 read_modes_after_tree
 
 set_layer_rc -layer M8 -resistance $grid_m8_resistance
@@ -30,7 +30,7 @@ check_placement
 # Final files
 # ----------------------------------------------------------------------------
 # Written before extraction, which drops the router's patches.
-save_stage 14_finish
+save_stage 15_finish
 file mkdir $final_dir
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def

@@ -11,8 +11,9 @@ link_design $design
 read_modes
 
 # ----------------------------------------------------------------------------
-# Core size
+# Outline
 # ----------------------------------------------------------------------------
+# Cell and macro area, for the record only: the outline is frozen.
 set cell_area 0.0
 set macro_area 0.0
 set cell_count 0
@@ -26,25 +27,16 @@ foreach inst [[block] getInsts] {
         incr cell_count
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set width  [expr {sqrt($core_area * $floorplan_aspect)}]
-set height [expr {sqrt($core_area / $floorplan_aspect)}]
 
 # The core's north edge sits on the M4 track grid (48 nm), so the SRAM pins
 # of macros flush with it land on tracks. That takes a row count of 4 mod 8.
-set rows [expr {round($height / $floorplan_row_height)}]
-while {($rows % 8) != 4} { incr rows }
-set height [expr {$rows * $floorplan_row_height}]
-set sites  [expr {round($width / $floorplan_site_width)}]
-set width  [expr {$sites * $floorplan_site_width}]
-
-set x0 $floorplan_margin
-set y0 $floorplan_margin
-set x1 [expr {$x0 + $width}]
-set y1 [expr {$y0 + $height}]
-initialize_floorplan -site $floorplan_site \
-    -die_area  [list 0 0 [expr {$x1 + $floorplan_margin}] [expr {$y1 + $floorplan_margin}]] \
-    -core_area [list $x0 $y0 $x1 $y1]
+lassign $floorplan_core x0 y0 x1 y1
+set width  [expr {$x1 - $x0}]
+set height [expr {$y1 - $y0}]
+if {abs($height - $floorplan_rows * $floorplan_row_height) > 0.0005 || $floorplan_rows % 8 != 4} {
+    error "core height $height um does not hold $floorplan_rows rows of 4 mod 8"
+}
+initialize_floorplan -site $floorplan_site -die_area $floorplan_die -core_area $floorplan_core
 source $platform/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
@@ -67,9 +59,8 @@ set handle [open $place_dir/floorplan.rpt w]
 puts $handle [format "%-22s %12d" "cells" $cell_count]
 puts $handle [format "%-22s %12.1f um2" "cell area" $cell_area]
 puts $handle [format "%-22s %12.1f um2" "macro area" $macro_area]
-puts $handle [format "%-22s %12.2f" "utilization aim" $floorplan_utilization]
-puts $handle [format "%-22s %12.1f um2" "core area aim" $core_area]
 puts $handle [format "%-22s %12.3f x %.3f um" "core" $width $height]
+puts $handle [format "%-22s %12d" "rows" [llength [[block] getRows]]]
 puts $handle [format "%-22s %12.2f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 foreach {name left right} [zone_bounds] {
     puts $handle [format "zone %-17s %12.2f %8.2f  width %6.2f" $name $left $right [expr {$right - $left}]]

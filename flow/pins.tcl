@@ -7,7 +7,6 @@ source flow/common.tcl
 open_stage 2_macros
 
 set die [[block] getDieArea]
-set die_x1 [microns [$die xMax]]
 set die_y1 [microns [$die yMax]]
 
 # Ports of a bus pattern in bit order, each a list of names.
@@ -48,21 +47,20 @@ proc spread {names layer edge from to} {
 # AXI4-Lite at the north end, then strobes, resets and clock, then scan.
 set west [ports s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* strobe_* axi_rst_n axi_clk core_rst_n \
                 scan_en scan_in* scan_out*]
-spread [lreverse $west] $pin_layer_west west 2.0 [expr {$die_y1 - 2.0}]
+spread [lreverse $west] $pin_layer_west west {*}$pin_stretch_west
 
 # ----------------------------------------------------------------------------
 # Streams
 # ----------------------------------------------------------------------------
 # Input below the stream bay, output above it.
-lassign [zone stream] left right
-spread [ports in_valid in_ready in_symbol* in_bin* in_data*] $pin_layer_south south $left $right
-spread [ports out_valid out_ready out_symbol* out_bin* out_data*] $pin_layer_north north $left $right
+spread [ports in_valid in_ready in_symbol* in_bin* in_data*] $pin_layer_south south {*}$pin_stretch_south
+spread [ports out_valid out_ready out_symbol* out_bin* out_data*] $pin_layer_north north {*}$pin_stretch_north
 
 # ----------------------------------------------------------------------------
 # Core clock
 # ----------------------------------------------------------------------------
 place_pin -pin_name core_clk -layer $pin_layer_south -pin_size $pin_size -force_to_die_boundary \
-    -location [list [snap [expr {$die_x1 / 2.0}] 0.048 0.012] 0.0]
+    -location [list $pin_core_clk_x 0.0]
 
 set unplaced {}
 foreach term [[block] getBTerms] {

@@ -14,6 +14,13 @@ set_layer_rc -layer M8 -resistance $grid_m8_resistance
 set_layer_rc -layer M9 -resistance $grid_m9_resistance
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Each port meets one buffer at its pin, ahead of repair and the tree, so
+# that the chip sees a single known load or driver at every port.
+buffer_ports -inputs -outputs -max_utilization $repair_max_utilization
+
+# ----------------------------------------------------------------------------
 # Scan end cells and electrical repair
 # ----------------------------------------------------------------------------
 detailed_placement

@@ -44,25 +44,25 @@ set slvt_cells     *_ASAP7_75t_SL
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set floorplan_utilization 0.54
-set floorplan_aspect      3.0
-set floorplan_margin      1.08
+# Outline frozen with the RTL, in um. A new synthesis moves none of it.
+set floorplan_die         {0.000 0.000 327.888 111.240}
+set floorplan_core        {1.080 1.080 326.808 110.160}
+set floorplan_rows        404
 set floorplan_site        asap7sc7p5t
 set floorplan_row_height  0.270
 set floorplan_site_width  0.054
 
-# Zones west to east at a core of about 320 x 107 um. Widths marked fixed
-# hold a macro and its keep-outs; the others scale with the core width.
+# Zone edges west to east, in um
 set floorplan_zones {
-    control      20.00  scaled
-    delay        35.25  fixed
-    estimator    42.00  scaled
-    tone0        18.72  fixed
-    resampler    66.00  scaled
-    tone1        18.72  fixed
-    stream       17.80  scaled
-    ring_a       51.44  fixed
-    ring_b       50.44  fixed
+    control      1.080   21.815
+    delay       21.815   57.065
+    estimator   57.065  100.608
+    tone0      100.608  119.328
+    resampler  119.328  187.754
+    tone1      187.754  206.474
+    stream     206.474  224.928
+    ring_a     224.928  276.368
+    ring_b     276.368  326.808
 }
 
 # ----------------------------------------------------------------------------
@@ -93,6 +93,10 @@ set pin_layer_south M5
 set pin_layer_north M5
 # Ports are 24 nm wide, the least width of the M4 and M5 width tables. The
 # router's check found 48 nm ports in breach of them.
+set pin_stretch_west  {2.000 109.240}
+set pin_stretch_south {206.474 224.928}
+set pin_stretch_north {206.474 224.928}
+set pin_core_clk_x    163.932
 set pin_size        {0.024 0.600}
 
 # ----------------------------------------------------------------------------
@@ -197,6 +201,14 @@ set repair_hold_buffer_percent 30
 set route_layer_adjustments {M2 0.35 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
 set route_time_limit        3600
 set route_rc_rules          $platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Margins in ps on extracted wires. Sign-off read hold at FF 1.4 ps below
+# the flow on route-2, so the hold margin keeps 5 ps in hand.
+set eco_setup_margin 0
+set eco_hold_margin  5
 
 # ----------------------------------------------------------------------------
 # Finish

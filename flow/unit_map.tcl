@@ -63,7 +63,9 @@ foreach inst [$block getInsts] {
     foreach {prefix unit_colour} $unit_colours {
         if {[string match ${prefix}* $name]} { dict set label $name $unit_colour; break }
     }
-    if {![dict exists $label $name] && ![string match TAP* $name]} { lappend open $inst }
+    if {![dict exists $label $name] && ![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+        lappend open $inst
+    }
 }
 for {set round 0} {$round < 12 && [llength $open]} {incr round} {
     set found {}
@@ -91,8 +93,10 @@ for {set round 0} {$round < 12 && [llength $open]} {incr round} {
     set open $still
 }
 
+# Fill, decap and taps are left out, so a finished layout shows its logic.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { paint [$inst getBBox] 2; continue }
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} continue
     set name [$inst getName]
     if {[dict exists $fixed $name]} {
         set colour 3

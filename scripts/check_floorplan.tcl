@@ -44,6 +44,24 @@ proc box_um {box} {
     list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
 }
 
+# ----------------------------------------------------------------------------
+# Outline frozen with the RTL
+# ----------------------------------------------------------------------------
+set outline_faults {}
+foreach {name box frozen} [list die $die $floorplan_die core $core $floorplan_core] {
+    set drawn [box_um $box]
+    foreach value $drawn want $frozen {
+        if {abs($value - $want) > 0.0005} { lappend outline_faults "$name $drawn, frozen $frozen"; break }
+    }
+}
+# Rows cut at the SRAMs count once for each height.
+set row_heights {}
+foreach row [[block] getRows] { dict set row_heights [[$row getBBox] yMin] 1 }
+set row_count [dict size $row_heights]
+if {$row_count != $floorplan_rows} { lappend outline_faults "$row_count rows, frozen $floorplan_rows" }
+result outline [expr {![llength $outline_faults]}] \
+    [expr {[llength $outline_faults] ? [join $outline_faults "; "] : "die, core and $row_count rows as frozen"}]
+
 set macros {}
 set cells {}
 set taps {}
