@@ -92,7 +92,7 @@ $(PLACE_DIR)/reports/drop.rpt: $(PLACE_DIR)/9_placed.odb
 	@cat $@
 
 # The last stage writes the final database, DEF and netlist beside its own.
-$(FINAL_DEF): $(PLACE_DIR)/14_finish.odb
+$(FINAL_DEF): $(PLACE_DIR)/15_finish.odb
 	@test -f $@
 
 GDS_LEFS  = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -111,6 +111,10 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 $(FINAL_DIR)/routed.png: $(FINAL_DEF)
 	@DEF=$(FINAL_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit flow/picture.tcl \
 	    > $(FINAL_DIR)/routed.picture.log 2>&1 || { tail -20 $(FINAL_DIR)/routed.picture.log; exit 1; }
+
+$(FINAL_DIR)/units.png: $(FINAL_DEF)
+	@DEF=$(FINAL_DEF) SITES=$(PLACE_DIR)/bitslice_sites.tsv PICTURE=$@ $(VIEWER) -no_init -exit flow/unit_map.tcl \
+	    > $(FINAL_DIR)/units.log 2>&1 || { tail -20 $(FINAL_DIR)/units.log; exit 1; }
 
 $(PLACE_DIR)/units.png: $(PLACE_DIR)/9_placed.odb
 	@DEF=$(PLACED_DEF) SITES=$(PLACE_DIR)/bitslice_sites.tsv PICTURE=$@ $(VIEWER) -no_init -exit flow/unit_map.tcl \
