@@ -128,8 +128,9 @@ and is fixed in the specification.
        of a turn, so one kernel and one phase cannot describe both halves.
      - high
      - Four kernels (per half and per alignment) and a rotation of each
-       regenerated pilot of the second half by ``k * rot_step``, which the
-       correlation also removes.
+       regenerated pilot of the first half (``j = 0``) by
+       ``-nu * rot_step``, with ``nu = h - 612``, which the correlation also
+       removes.
      - ``model/check_waveform.py`` on an LTE waveform built in the time
        domain; it fails with the rotation switched off.
    * - SR-2

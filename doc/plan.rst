@@ -22,7 +22,7 @@ order. Each LTE CRS symbol straddles a pair of NR symbols. For such a pair the
 estimator correlates the CRS observations of both NR symbols against the
 generated pilots while the bins arrive, averages the delay-domain taps and
 turns them into responses at the 200 CRS tones. The resampler regenerates
-each tone's pilot, rotates it for the second NR symbol and spreads it into NR
+each tone's pilot, rotates it for the first NR symbol and spreads it into NR
 bins through the leakage kernel. The canceller subtracts the sum from the
 stored bins, saturates the result and writes it back into the ring, from
 which the pair is drained. Symbols without CRS pass through the ring
@@ -513,3 +513,34 @@ seven SRAMs. At 54 % utilization and the 3:1 aspect ratio this sets the core
 at 325.728 x 109.080 um and the die at 327.888 x 111.240 um, as derived in
 section 8. A later change to the RTL needs a reason from a report, a review
 or a failing test, and is recorded in ``runs/``.
+
+The outline is frozen with the RTL. The layout scripts take the figures
+below as given and no longer derive them from synthesis, so a later
+netlist cannot move them, and the floorplan check fails when the die, the
+core or the row count differs. Coordinates are in um from the die's
+south-west corner.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Value
+   * - Die
+     - (0, 0) to (327.888, 111.240), 36,474.3 um2
+   * - Core
+     - (1.080, 1.080) to (326.808, 110.160)
+   * - Rows
+     - 404 rows of 0.270 um, sites of 0.054 um
+   * - Zone edges, west to east
+     - 1.080, 21.815, 57.065, 100.608, 119.328, 187.754, 206.474, 224.928,
+       276.368, 326.808 (control, delay, estimator, tone 0, resampler,
+       tone 1, stream, ring pair A, ring pair B)
+   * - West pins (M4)
+     - y from 2.000 to 109.240
+   * - Input stream pins (M5, south)
+     - x from 206.474 to 224.928
+   * - Output stream pins (M5, north)
+     - x from 206.474 to 224.928
+   * - ``core_clk`` (M5, south)
+     - x = 163.932
