@@ -92,6 +92,7 @@ $(PLACE_DIR)/15_finish.odb:       $(PLACE_DIR)/14_eco.odb
 
 include tools/tools.mk
 include tools/checks.mk
+include handoff.mk
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -156,9 +157,9 @@ equivalence: equivalence-run
 
 # Every stage to the GDS, the project's own checks, then the whole sign-off
 # run. Each part runs even when one before it fails; the status is the worst.
-signoff: final
+signoff: final handoff
 	@status=0; \
-	for target in check-floorplan check-clocks check-sites xcheck; do \
+	for target in check-floorplan check-clocks check-sites check-views check-views-broken xcheck; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-check CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \

@@ -58,6 +58,18 @@ sources.VDD = [["M9", 323.080, 1.871], ["M9", 323.080, 109.369], ["M9", 315.880,
 sources.VSS = [["M9", 319.880, 1.871], ["M9", 319.880, 109.369], ["M9", 312.680, 1.871], ["M9", 312.680, 109.369], ["M9", 305.480, 1.871], ["M9", 305.480, 109.369], ["M9", 298.280, 1.871], ["M9", 298.280, 109.369], ["M9", 291.080, 1.871], ["M9", 291.080, 109.369], ["M9", 283.880, 1.871], ["M9", 283.880, 109.369], ["M9", 276.680, 1.871], ["M9", 276.680, 109.369], ["M9", 269.480, 1.871], ["M9", 269.480, 109.369], ["M9", 262.280, 1.871], ["M9", 262.280, 109.369], ["M9", 255.080, 1.871], ["M9", 255.080, 109.369], ["M9", 247.880, 1.871], ["M9", 247.880, 109.369], ["M9", 240.680, 1.871], ["M9", 240.680, 109.369], ["M9", 233.480, 1.871], ["M9", 233.480, 109.369], ["M9", 226.280, 1.871], ["M9", 226.280, 109.369], ["M9", 219.080, 1.871], ["M9", 219.080, 109.369], ["M9", 211.880, 1.871], ["M9", 211.880, 109.369], ["M9", 204.680, 1.871], ["M9", 204.680, 109.369], ["M9", 197.480, 1.871], ["M9", 197.480, 109.369], ["M9", 190.280, 1.871], ["M9", 190.280, 109.369], ["M9", 183.080, 1.871], ["M9", 183.080, 109.369], ["M9", 175.880, 1.871], ["M9", 175.880, 109.369], ["M9", 168.680, 1.871], ["M9", 168.680, 109.369], ["M9", 161.480, 1.871], ["M9", 161.480, 109.369], ["M9", 154.280, 1.871], ["M9", 154.280, 109.369], ["M9", 147.080, 1.871], ["M9", 147.080, 109.369], ["M9", 139.880, 1.871], ["M9", 139.880, 109.369], ["M9", 132.680, 1.871], ["M9", 132.680, 109.369], ["M9", 125.480, 1.871], ["M9", 125.480, 109.369], ["M9", 118.280, 1.871], ["M9", 118.280, 109.369], ["M9", 111.080, 1.871], ["M9", 111.080, 109.369], ["M9", 103.880, 1.871], ["M9", 103.880, 109.369], ["M9", 96.680, 1.871], ["M9", 96.680, 109.369], ["M9", 89.480, 1.871], ["M9", 89.480, 109.369], ["M9", 82.280, 1.871], ["M9", 82.280, 109.369], ["M9", 75.080, 1.871], ["M9", 75.080, 109.369], ["M9", 67.880, 1.871], ["M9", 67.880, 109.369], ["M9", 60.680, 1.871], ["M9", 60.680, 109.369], ["M9", 53.480, 1.871], ["M9", 53.480, 109.369], ["M9", 46.280, 1.871], ["M9", 46.280, 109.369], ["M9", 39.080, 1.871], ["M9", 39.080, 109.369], ["M9", 31.880, 1.871], ["M9", 31.880, 109.369], ["M9", 24.680, 1.871], ["M9", 24.680, 109.369], ["M9", 17.480, 1.871], ["M9", 17.480, 109.369], ["M9", 10.280, 1.871], ["M9", 10.280, 109.369], ["M9", 3.080, 1.871], ["M9", 3.080, 109.369]]
 
 # ----------------------------------------------------------------------------
+# Released views
+# ----------------------------------------------------------------------------
+# make views copies these from a hand-off build of the final layout.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/handoff/*.lib"
+
+# ----------------------------------------------------------------------------
 # Allowed structure
 # ----------------------------------------------------------------------------
 [[allow]]
