@@ -98,3 +98,9 @@ min = 9982
 [[goal]]
 figure = "bench_pair_drain_cycles"
 max = 32000
+
+# Outline set at RTL freeze: 54 % utilization of the frozen netlist and the
+# SRAMs at 3:1, a die of 327.888 x 111.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 36475
