@@ -117,5 +117,9 @@ SRAMs stay empty cells as the kit ships no layout for them.
 The SRAM timing rests on their typical views, so every slack that ends or
 starts at an SRAM is an estimate. The kit's FF library
 ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120`` names itself ``..._250407``, and
-its XOR and XNOR arcs lack groups that the SS view has (``STA-1122``), so
-those arcs are not timed at FF in this flow.
+its XOR and XNOR cells carry an unconditioned group that the SS view lacks.
+The flow's sessions read the SS views first and drop that group at FF
+(``STA-1122``), while the conditioned groups are timed. The sign-off run
+times all three, as ``runs/fast_corner_arcs.rst`` shows; an earlier version
+of this note said that the arcs went untimed at FF, which held for no
+session.
