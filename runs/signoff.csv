@@ -1,0 +1,15 @@
+name,figure,value
+charoite_cic,bench_cycles,441586
+charoite_cic,bench_pair_drain_cycles,27618
+charoite_cic,cell_area_um2,10843.1
+charoite_cic,core_area_um2,35530.4
+charoite_cic,die_area_um2,36474.3
+charoite_cic,excepted_endpoints,0
+charoite_cic,exceptions,1
+charoite_cic,hold_slack_ns,0.007358
+charoite_cic,period_ns,1
+charoite_cic,power_mw,42.0019
+charoite_cic,setup_slack_ns,0.032502
+charoite_cic,synth_cells,59106
+charoite_cic,timed_endpoints,73494
+charoite_cic,wire_length_um,487576
