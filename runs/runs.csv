@@ -10,3 +10,5 @@ rtl-4,committed RTL,placed,18.9,0.0,5.4,1,,20523,430.3,104,0,62754,3.1,rtl_first
 rtl-5,committed RTL,placed,19.0,0.0,-15.6,0,,20546,406.9,111,0,62923,3.6,synthesis_margin.rst
 route-1,committed RTL,detailed route,11.1,0.0,10.2,0,602,,219.0,,0,66474,3.4,routing.rst
 route-2,committed RTL,GDS,16.4,0.0,9.8,0,0,20924,248.8,,0,65963,0.2,routing.rst
+route-3-trial,committed RTL,GDS,11.7,0.0,10.1,0,0,,251.6,,0,66633,3.6,closure.rst
+route-3,committed RTL,GDS,23.6,0.0,8.3,0,0,20969,244.7,,0,66502,0.0,closure.rst
