@@ -20,6 +20,17 @@ set_layer_rc -layer M9 -resistance $grid_m9_resistance
 # that the chip sees a single known load or driver at every port.
 buffer_ports -inputs -outputs -max_utilization $repair_max_utilization
 
+# Setup repair would otherwise fold some of them into the logic again.
+set port_buffers {}
+foreach term [[block] getBTerms] {
+    if {[$term getNet] eq "NULL" || [$term getSigType] in {POWER GROUND}} continue
+    foreach iterm [[$term getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend port_buffers [[$iterm getInst] getName] }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers held: [llength $port_buffers]"
+
 # ----------------------------------------------------------------------------
 # Scan end cells and electrical repair
 # ----------------------------------------------------------------------------
