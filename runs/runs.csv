@@ -12,3 +12,4 @@ route-1,committed RTL,detailed route,11.1,0.0,10.2,0,602,,219.0,,0,66474,3.4,rou
 route-2,committed RTL,GDS,16.4,0.0,9.8,0,0,20924,248.8,,0,65963,0.2,routing.rst
 route-3-trial,committed RTL,GDS,11.7,0.0,10.1,0,0,,251.6,,0,66633,3.6,closure.rst
 route-3,committed RTL,GDS,23.6,0.0,8.3,0,0,20969,244.7,,0,66502,0.0,closure.rst
+signoff-1.0,committed RTL,GDS signed off,32.5,0.0,7.4,0,0,20969,,,0,66502,0.0,signoff_release.rst
