@@ -37,6 +37,10 @@ define write_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
+# A layout script run on its own, outside the chain of stages
+RUN_LAYOUT  = $(PNR) -exit
+PNR_VERSION = $(PNR) -version
+
 # Warnings that a constraint named nothing, and laypnr's own faults.
 LOG_FAULTS = 'WARNING STA-03(6[0-9]|7[0-9])\b|not found\.|^Error|\[ERROR'
 
