@@ -93,6 +93,7 @@ $(PLACE_DIR)/15_finish.odb:       $(PLACE_DIR)/14_eco.odb
 include tools/tools.mk
 include tools/checks.mk
 include handoff.mk
+include eco/eco1_saturation_flag/eco.mk
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -242,7 +242,8 @@ SLVERR and changes nothing; such a read returns 0.
      - r, w1c
      - 0
      - [0] commit_pending, [1] framed, [2] slot_strobe_missed (w1c),
-       [3] tag_error (w1c), [12:8] slot number
+       [3] tag_error (w1c), [4] cancel_saturated (w1c, release 1.1),
+       [12:8] slot number
    * - 0x400 to 0x4FC
      - KERNEL
      - rw
@@ -255,6 +256,32 @@ ROT_STEP, FREQ_OFFSET and KERNEL form the pending copy. Between a commit and
 the copy, a write to any of them is answered SLVERR and changes nothing, and
 a second commit is answered OKAY and changes nothing. Writes to STATUS are
 accepted at all times.
+
+4.1 Saturation flag
+-------------------
+
+STATUS bit 4, ``cancel_saturated``, is new in release 1.1. Release 1.0 reads
+it as 0.
+
+The canceller writes each cancelled bin pair back into the ring with every I
+and Q component limited to 16 bits, so a difference above 0x7FFF is stored as
+0x7FFF and one below 0x8000 as 0x8000. The flag is set when any component of
+a cancelled bin, of either antenna, is limited in this way. Bins of symbols
+that pass unchanged never set it, and neither does a cancelled component
+whose difference lies within the 16-bit range, even where it equals 0x7FFF
+or 0x8000.
+
+The flag is set at the first ``core_clk`` edge after the edge that writes the
+clipped bin back into the ring, a latency of one ``core_clk`` cycle. The
+write-back itself is not seen at the ports. The bin leaves on ``out_data``
+after its write-back, so a STATUS read whose address handshake completes
+after the clipped bin has left the block always returns the flag set, unless
+a clear or a core reset came between.
+
+A STATUS write with bit 4 set clears the flag, and a write with bit 4 clear
+leaves it. Where a clip and a clearing write take effect in the same
+``core_clk`` cycle, the flag stays set, as bits 2 and 3 do. The core reset
+clears the flag. The AXI reset alone leaves it unchanged.
 
 5 Resets
 ========

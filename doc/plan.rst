@@ -259,6 +259,13 @@ Each bin of both halves of a cancelled pair leaves as
 and every other bin leaves unchanged. Bins leave in arrival order with the
 tags they arrived with.
 
+From release 1.1 the canceller also reports whether ``sat`` limited any
+component. Where ``Y - E`` lies outside -32,768 to 32,767 for the I or Q
+component of either bin of a written-back pair, the canceller's register
+``clipped`` is set with the write-back, and the register block sets STATUS
+bit 4 (``cancel_saturated``) at the next ``core_clk`` edge. The register is
+specified in the interface specification, section 4.1.
+
 3.14 Configuration
 ------------------
 
@@ -544,3 +551,94 @@ south-west corner.
      - x from 206.474 to 224.928
    * - ``core_clk`` (M5, south)
      - x = 163.932
+
+11 ECO 1: saturation flag
+=========================
+
+Release 1.1 adds the saturation flag of section 3.13 as an ECO on the routed
+layout of release 1.0. The 1.0 RTL, testbench, model and layout scripts stay
+as they are, so that make still rebuilds release 1.0. The change is a patch
+in ``eco/eco1_saturation_flag/``, which make applies to a copy under
+``build/eco1/source``. The 1.0 synthesis script turns the copy into the
+ECO's reference netlist.
+
+11.1 Change
+-----------
+
+The patch adds two registers and changes one.
+
+.. list-table:: Registers of the change
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Register
+     - Change
+     - Function
+   * - ``u_canceller.clipped``
+     - new
+     - set with each write-back whose subtraction clipped
+   * - ``u_regs.cancel_saturated``
+     - new
+     - STATUS bit 4, set by ``clipped``, cleared by a write of 1 or the core
+       reset
+   * - ``u_regs.core_data[4]``
+     - changed
+     - read data bit 4, now with STATUS bit 4
+
+The set path runs from the canceller, beside the ring in the stream zone,
+west to the register block in the control zone, about 80 um in the ECO's
+placement. It is one register to register path of ``core_clk`` with about
+600 ps to spare, so ``clipped`` stays beside its data cone, where the
+subtractors' depth makes its input the tighter of its two paths.
+
+11.2 Method
+-----------
+
+The ECO script takes the routed release 1.0 database that make builds. It
+copies the fan-in cone of each changed register from the reference netlist,
+joined to the released logic by register, macro and port names, removes the
+cells that only fed the old cone, and gives each new flip-flop the scan twin
+of its cell, the clock leaf and scan enable of the nearest released
+flip-flop on an ungated ``core_clk`` branch, and a place after that
+flip-flop on its chain, with an inverter so that the chain keeps its
+polarity. New cells are placed at the mean of the cells they connect to,
+and legalized with every released cell locked. Fill is taken out and put
+back by the 1.0 finish stage, whose names follow row and site, so that only
+the fill where new cells stand differs. Only nets with a new or removed pin
+are routed again, by incremental global routing and detailed routing. The
+1.0 flow's ECO and finish stages then repair timing on extracted wires, fill
+and write the final files.
+
+11.3 Targets
+------------
+
+The targets below were set from the synthesized cones before the layout
+run. Synthesis of the copy gives 367 combinational cells in the three cones
+(315 for ``clipped``, 35 for ``cancel_saturated`` and 41 for read data bit
+4, with shared cells counted once), 376 nets inside them and 228 nets where
+they meet the released logic.
+
+.. list-table:: ECO targets
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Figure
+     - Target
+     - Derivation
+   * - ``cells_added``
+     - 400 at most
+     - 367 cone cells, 2 flip-flops and 2 scan inverters, with 29 for
+       timing and electrical repair
+   * - ``cells_moved``
+     - 0
+     - every released cell is locked
+   * - ``nets_rerouted``
+     - 700 at most
+     - 604 cone nets, the clock leaves, scan enables and chain links of the
+       new flip-flops, and the inputs of removed cells, with about 10 % in
+       hand
+
+Setup, hold, port budgets, IR drop, the SLVT share and the project's
+floorplan, clock and site checks hold as for release 1.0. The ports, pin
+shapes, pin order, outline and the place of every released cell are held
+by the sign-off configuration ``signoff/charoite_cic_eco1.toml``.
