@@ -197,4 +197,5 @@ model-check:
 
 ci:
 	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory eco1-function
 	$(MAKE) --no-print-directory ci-flow

@@ -19,16 +19,14 @@ ECO1_COPIED   = rtl tb model tests design.json
 ECO1_BASE     = $(PLACE_DIR)/15_finish.odb
 ECO1_CASES    = workload saturation saturation_flag
 
-ECO1_LAYOUT_VARS = PLACE_DIR=$(ECO1_PLACE) FINAL_DIR=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_HANDOFF) \
-                   SYNTH_DIR=$(ECO1_SYNTH) RTL_LIST=$(ECO1_SOURCE)/rtl/files.f SIGNOFF_CONFIG=$(ECO1_CONFIG)
-
-# Stages of the 1.0 flow that run again on the changed database. Make is
-# told that the ECO's own stage is current, so that it never rebuilds the
-# 1.0 stages before it in the ECO's folder.
-ECO1_MAKE = $(MAKE) --no-print-directory $(ECO1_LAYOUT_VARS) \
-            -o $(ECO1_PLACE)/13_detail_route.key -o $(ECO1_PLACE)/13_detail_route.odb
+# Sub-makes that run the 1.0 rules for the GDS, the views and the checks on
+# the ECO's final files. They keep the 1.0 stage folder, which is current.
+ECO1_MAKE = $(MAKE) --no-print-directory FINAL_DIR=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_HANDOFF)
 
 .PHONY: eco1-source eco1-synth eco1-layout eco1-handoff eco1-views eco1-checks eco1-function eco1-signoff
+
+# Sub-makes that run on the ECO's final files see only the 1.0 rules.
+ifneq ($(FINAL_DIR),$(ECO1_FINAL))
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -73,15 +71,12 @@ $(ECO1_BUILD)/cone/cone.tcl: eco1-synth $(FINAL_DEF) $(ECO1)/cone.py
 	@python3 $(ECO1)/cone.py --reference $(ECO1_SYNTH)/$(DESIGN).v --released $(FINAL_DIR)/$(DESIGN).v \
 	    --lef $(ECO1_LEFS) --prefix eco1_ --tcl $@ --report $(ECO1_BUILD)/cone/cone.rpt
 
-# The sub-make that runs the 1.0 stages in the ECO's folder has rules of its
-# own for this stage, which it never runs.
-ifneq ($(PLACE_DIR),$(ECO1_PLACE))
 $(ECO1_PLACE)/13_detail_route.key: FORCE $(ECO1_BUILD)/cone/cone.tcl $(FINAL_DEF)
 	$(call write_key,sha256sum flow/common.tcl flow/settings.tcl $(ECO1)/eco.tcl $(FLOW_HOOKS) $(FUNC_SDC) \
 	    $(SHIFT_SDC) $(ECO1_BUILD)/cone/cone.tcl $(PLACE_DIR)/15_finish.key $(PLACE_DIR)/scan_chains.tsv; \
 	    $(PNR_VERSION))
 
-# The ECO's own stage, in place of routing in the 1.0 flow
+# The ECO's own stage stands in the ECO's folder in place of detailed routing.
 $(ECO1_PLACE)/13_detail_route.odb: $(ECO1_PLACE)/13_detail_route.key
 	@echo "layout stage eco1: $(ECO1)/eco.tcl"
 	@PLACE_DIR=$(ECO1_PLACE) ECO_BASE_DB=$(ECO1_BASE) ECO_BASE_CHAINS=$(PLACE_DIR)/scan_chains.tsv \
@@ -90,10 +85,27 @@ $(ECO1_PLACE)/13_detail_route.odb: $(ECO1_PLACE)/13_detail_route.key
 	@if grep -E $(LOG_FAULTS) $(ECO1_PLACE)/eco1.log; then rm -f $@; exit 1; fi
 	@cp $(PLACE_DIR)/bitslice_sites.tsv $(ECO1_PLACE)/
 	@grep -E '^(cells|fill|nets)' $(ECO1_PLACE)/reports/eco_cone_changes.rpt
-endif
 
-# Repair, fill, final files and GDS by the 1.0 flow's own rules
-eco1-layout: $(FINAL_GDS) $(ECO1_PLACE)/13_detail_route.odb
+# The 1.0 flow's ECO and finish scripts on the changed database: $(1) stage,
+# $(2) script, $(3) stage before
+define eco1_stage
+$(ECO1_PLACE)/$(1).key: FORCE $(ECO1_PLACE)/$(3).key
+	$$(call write_key,sha256sum flow/common.tcl flow/settings.tcl flow/$(2).tcl $$(FLOW_HOOKS) $$(FUNC_SDC) \
+	    $$(SHIFT_SDC) $(ECO1_PLACE)/$(3).key; $$(PNR_VERSION))
+
+$(ECO1_PLACE)/$(1).odb: $(ECO1_PLACE)/$(1).key $(ECO1_PLACE)/$(3).odb
+	@echo "layout stage $(1): flow/$(2).tcl"
+	@PLACE_DIR=$(ECO1_PLACE) FINAL_DIR=$(ECO1_FINAL) $$(RUN_LAYOUT) flow/$(2).tcl > $(ECO1_PLACE)/$(1).log 2>&1 \
+	    || { rm -f $$@; grep -v '^read ' $(ECO1_PLACE)/$(1).log | tail -30; exit 1; }
+	@if grep -E $$(LOG_FAULTS) $(ECO1_PLACE)/$(1).log; then rm -f $$@; exit 1; fi
+endef
+$(eval $(call eco1_stage,14_eco,eco,13_detail_route))
+$(eval $(call eco1_stage,15_finish,finish,14_eco))
+
+$(ECO1_FINAL)/$(DESIGN).def: $(ECO1_PLACE)/15_finish.odb
+	@test -f $@
+
+eco1-layout: $(FINAL_GDS) $(ECO1_FINAL)/$(DESIGN).def
 	@$(ECO1_MAKE) $(ECO1_FINAL)/$(DESIGN).gds
 	@sha256sum $(FINAL_DEF) $(ECO1_FINAL)/$(DESIGN).def
 
@@ -113,13 +125,14 @@ eco1-views: eco1-handoff
 # stage of its own.
 eco1-checks: eco1-handoff
 	@status=0; \
-	PLACE_DIR=$(ECO1_PLACE) DEF=$(ECO1_FINAL)/$(DESIGN).def $(CHECK_FLOORPLAN) > $(ECO1_FINAL)/check_floorplan.log 2>&1 \
+	PLACE_DIR=$(PLACE_DIR) DEF=$(ECO1_FINAL)/$(DESIGN).def $(CHECK_FLOORPLAN) > $(ECO1_FINAL)/check_floorplan.log 2>&1 \
 	    || status=1; \
 	grep -E '^(check|FAIL|PASS)' $(ECO1_FINAL)/check_floorplan.log; \
 	for target in check-clocks check-sites check-views check-views-broken; do \
 	    $(ECO1_MAKE) $$target || status=1; \
 	done; \
-	$(ECO1_MAKE) xcheck CHECK_NETLIST=$(ECO1_FINAL)/$(DESIGN).v CHECK_DIR=$(ECO1_BUILD)/checks || status=1; \
+	$(ECO1_MAKE) xcheck RTL_LIST=$(ECO1_SOURCE)/rtl/files.f CHECK_NETLIST=$(ECO1_FINAL)/$(DESIGN).v \
+	    CHECK_DIR=$(ECO1_BUILD)/checks || status=1; \
 	$(ECO1_MAKE) scan-check CHECK_NETLIST=$(ECO1_FINAL)/$(DESIGN).v SCAN_CHAINS=$(ECO1_PLACE)/scan_chains.tsv \
 	    CHECK_DIR=$(ECO1_BUILD)/checks || status=1; \
 	cmp -s $(ECO1_HANDOFF)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef && echo "eco1: LEF equal to release 1.0" \
@@ -139,3 +152,5 @@ eco1-signoff: eco1-checks
 	$(SIGNOFF) run $(ECO1_CONFIG) -j 4 --out $(ECO1_BUILD)/signoff/full > $(ECO1_BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -40 $(ECO1_BUILD)/signoff_full.log; \
 	echo "eco1-signoff: exit $$status"; exit $$status
+
+endif
