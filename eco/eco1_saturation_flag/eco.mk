@@ -121,11 +121,11 @@ eco1-views: eco1-handoff
 # ----------------------------------------------------------------------------
 # Checks and sign-off
 # ----------------------------------------------------------------------------
-# The floorplan check reads the final DEF here, since the ECO has no placed
-# stage of its own.
+# The ECO has no placed stage of its own, so the floorplan check reads its
+# routed database before fill, whose utilization it can judge.
 eco1-checks: eco1-handoff
 	@status=0; \
-	PLACE_DIR=$(PLACE_DIR) DEF=$(ECO1_FINAL)/$(DESIGN).def $(CHECK_FLOORPLAN) > $(ECO1_FINAL)/check_floorplan.log 2>&1 \
+	PLACE_DIR=$(PLACE_DIR) DEF=$(ECO1_PLACE)/14_eco.def $(CHECK_FLOORPLAN) > $(ECO1_FINAL)/check_floorplan.log 2>&1 \
 	    || status=1; \
 	grep -E '^(check|FAIL|PASS)' $(ECO1_FINAL)/check_floorplan.log; \
 	for target in check-clocks check-sites check-views check-views-broken; do \
