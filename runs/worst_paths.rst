@@ -14,10 +14,11 @@ Worst paths of the routed layout
 setup at SS and hold at FF, each corner in an OpenROAD session of its own.
 A session reads its corner's views alone, the final DEF (``DEF``), the
 parasitics that a sign-off run extracted from the same DEF (``SPEF``) and
-the constraints as sign-off reads them. It prints the ten worst paths, the
-worst path of each known risk and the worst path in full. The figures
-below are those of the final layout, run ``route-3``, with the parasitics
-of route-3's whole sign-off run.
+the constraints as sign-off reads them. It prints the ten worst paths and
+how many of them pass a driver that the parasitics leave unannotated, the
+worst path of each known risk, every unannotated driver and the worst path
+in full. The figures below are those of the final layout, run ``route-3``,
+with the parasitics of route-3's whole sign-off run.
 
 .. code-block:: text
 
@@ -341,13 +342,69 @@ setup of the AXI inputs would then be read again. Clocking ``u_regs``
 closer to the mean arrival of ``axi_clk``, which it trails by 21 ps on the
 worst path, would also widen the port paths' margin.
 
-6 Not checked
+6 Drivers without parasitics
+============================
+
+Both sessions find the same 168 drivers whose nets the SPEF does not hold.
+They were listed on a rebuild of ``route-3`` from commit ``5dbfe3a`` of
+``main``, with the parasitics of a sign-off run of the slack group alone
+(``signoff run signoff/charoite_cic.toml --only slack``). That rebuild gives
+the same ten worst paths and slacks at both corners as sections 2 and 3.
+Every one of these drivers has no load, so no wire was routed for it and the
+extractor writes no net. None is a tie cell, a port buffer, a clock net or
+a net between abutting cells. The table below gives them by kind, and the
+script prints each one with its cell, net and load count after the known
+risks.
+
+.. list-table:: Unannotated drivers (``route-3``, SS and FF)
+   :header-rows: 1
+   :widths: 22 8 34 36
+
+   * - Kind
+     - Count
+     - Drivers
+     - Why the SPEF has no net
+   * - Unread AXI inputs
+     - 8
+     - ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and
+       ``s_axi_wdata[31:28]``
+     - The slave ignores address bits 1:0, and no register has a field in
+       write-data bits 31:28, so the ports feed no cell.
+   * - Full-adder carry outputs
+     - 144
+     - ``CON`` of 140 ``FAx1_ASAP7_75t_R`` and 4 ``FAx1_ASAP7_75t_L`` cells
+       (``_064994_`` to ``_109009_``)
+     - The inverted carry is not read, so the net holds its driver alone.
+   * - Scan-out placeholders
+     - 16
+     - ``Y`` of the ``BUFx2_ASAP7_75t_L`` cells ``_109369_`` to
+       ``_109384_``
+     - Synthesis drives each ``scan_out`` port from a tie-low cell through
+       one of these buffers. Scan stitching gives the port a net of its own
+       and leaves the buffer's output with no net.
+
+No path of sections 2 and 3 passes one of these drivers. The script counts
+the paths of its ten worst that do, and reads 0 at SS and at FF. Run once
+with the carry output ``_094836_/CON`` of the worst setup path added to its
+list of unannotated drivers, it counted 1, so the count can fail. The ports
+and the placeholder buffers lie on no timed path. A carry output is timed,
+because the Liberty model of ``FAx1`` derives the sum ``SN`` from ``CON``,
+and the timer then reads its net without a wire, as the layout has none.
+The worst path through any of the 144 carry outputs has 127.1 ps of setup
+slack at SS and 49.1 ps of hold slack at FF, as read from the slack of the
+pins, against the layout's worst of 32.5 and 7.4 ps.
+
+The 16 placeholder buffers are dead cells. They could be removed at scan
+stitching together with their tie cells, which would leave timing
+unchanged.
+
+7 Not checked
 =============
 
 The slack of every path that starts or ends at an SRAM rests on the SRAMs'
 typical views and is an estimate. The ``scan_shift`` mode and the TT
 corner were not reported. The causes are labels by the rules above and
-were read against the full reports of the two worst paths only. Both
-sessions found 168 drivers without parasitics, which were not listed or
-traced to the paths above. The hold slack of the paths that leave the
-product registers, which bounds useful skew, was not reported.
+were read against the full reports of the two worst paths only. The
+worst paths of the known risks were not checked against the unannotated
+drivers. The hold slack of the paths that leave the product registers,
+which bounds useful skew, was not reported.

@@ -57,8 +57,13 @@ set sta_gated_clock_checks_enabled 1
 read_spef $spef_file
 set_cmd_units -time ps -capacitance fF
 
-with_output_to_variable text {report_parasitic_annotation}
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} { error "cannot read report_parasitic_annotation" }
+set unannotated_pins {}
+foreach line [split $text \n] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} { lappend unannotated_pins $name }
+}
+if {[llength $unannotated_pins] != $unannotated} { error "cannot read the unannotated drivers" }
 puts "layout $def_file, parasitics $spef_file, corner $corner, mode func, $unannotated unannotated drivers"
 
 # ----------------------------------------------------------------------------
@@ -78,6 +83,10 @@ proc launch_latency {start_pin clock} {
         }
     }
     error "no arrival of $clock at [get_full_name $start_pin]"
+}
+
+proc intersect {first second} {
+    lmap item $first { if {$item in $second} { set item } else continue }
 }
 
 proc load_count {pin} {
@@ -104,6 +113,7 @@ proc describe {end} {
         set pin [get_property $point pin]
         set at  [get_property $point arrival]
         set driver [expr {[sta::pin_direction $pin] eq "output" || [$pin is_top_level_port]}]
+        if {$driver} { dict lappend row drivers [get_full_name $pin] }
         if {$previous eq ""} {
             dict set row first_at $at
             lappend stages [list [load_count $pin] 0.0]
@@ -189,6 +199,8 @@ print_heading
 set rows [lmap end $ends { describe $end }]
 set worst_endpoint [dict get [lindex $rows 0] end_pin]
 foreach row $rows { print_path [classify $row] }
+set crossed [lmap row $rows { expr {[llength [intersect [dict get $row drivers] $unannotated_pins]] > 0} }]
+puts "paths through an unannotated driver: [tcl::mathop::+ {*}$crossed]"
 
 # ----------------------------------------------------------------------------
 # Known risks
@@ -242,6 +254,30 @@ foreach lane [lsort -dictionary [dict keys $lanes]] {
     if {$worst eq ""} { lappend missing "tone window to $lane"; continue }
     puts [format "  tone window to %-22s %7.1f" $lane [get_property $worst slack]]
 }
+
+# ----------------------------------------------------------------------------
+# Unannotated drivers
+# ----------------------------------------------------------------------------
+# Drivers whose net the SPEF does not hold, with their cell and loads
+puts "\nunannotated drivers at $corner"
+puts [format "  %-20s %-20s %-18s %5s" driver cell net loads]
+set kinds {}
+foreach name $unannotated_pins {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { error "no pin $name" }
+    if {[$pin is_top_level_port]} {
+        set cell port
+        set net $name
+        set loads [load_count $pin]
+    } else {
+        set cell [get_property [$pin instance] ref_name]
+        set net [expr {[$pin net] eq "NULL" ? "none" : [get_full_name [$pin net]]}]
+        set loads [expr {$net eq "none" ? 0 : [load_count $pin]}]
+    }
+    dict incr kinds "$cell, $loads loads"
+    puts [format "  %-20s %-20s %-18s %5d" $name $cell $net $loads]
+}
+dict for {kind count} $kinds { puts [format "  %4d  %s" $count $kind] }
 
 puts "\nworst path in full"
 report_checks -path_delay $delay -to $worst_endpoint -digits 1 -fields {slew cap fanout}
