@@ -102,7 +102,7 @@ built     = "build/eco1/handoff/charoite_cic.lef"
 
 [[rebuilt]]
 committed = "views/charoite_cic_1.1_*.lib"
-built     = "build/eco1/handoff/charoite_cic_*.lib"
+built     = "build/eco1/views/charoite_cic_1.1_*.lib"
 
 # ----------------------------------------------------------------------------
 # Allowed structure

@@ -23,7 +23,7 @@ ECO1_CASES    = workload saturation saturation_flag
 # the ECO's final files. They keep the 1.0 stage folder, which is current.
 ECO1_MAKE = $(MAKE) --no-print-directory FINAL_DIR=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_HANDOFF)
 
-.PHONY: eco1-source eco1-synth eco1-layout eco1-handoff eco1-views eco1-checks eco1-function eco1-signoff
+.PHONY: eco1-source eco1-synth eco1-layout eco1-picture eco1-handoff eco1-views eco1-checks eco1-function eco1-signoff
 
 # Sub-makes that run on the ECO's final files see only the 1.0 rules.
 ifneq ($(FINAL_DIR),$(ECO1_FINAL))
@@ -109,13 +109,25 @@ eco1-layout: $(FINAL_GDS) $(ECO1_FINAL)/$(DESIGN).def
 	@$(ECO1_MAKE) $(ECO1_FINAL)/$(DESIGN).gds
 	@sha256sum $(FINAL_DEF) $(ECO1_FINAL)/$(DESIGN).def
 
+# Picture of the changed region for the run record
+$(ECO1_BUILD)/region.png: $(ECO1_FINAL)/$(DESIGN).def $(ECO1)/picture.py
+	@python3 $(ECO1)/picture.py --def $< --changes $(ECO1_PLACE)/reports/eco_cone_changes.rpt --lef $(ECO1_LEFS) \
+	    --flops 'u_canceller.clipped$$_SDFF_PP0_' 'u_regs.cancel_saturated$$_SDFFE_PP0P_' --scale 5 --png $@
+
+eco1-picture: $(ECO1_BUILD)/region.png
+
+# The hand-off views, and the Liberty views again under their release name
 eco1-handoff: eco1-layout
 	@$(ECO1_MAKE) handoff
+	@mkdir -p $(ECO1_BUILD)/views
+	@for corner in $(CORNERS); do \
+	    cp $(ECO1_HANDOFF)/$(DESIGN)_$$corner.lib $(ECO1_BUILD)/views/$(DESIGN)_1.1_$$corner.lib; \
+	done
 
-# The 1.1 Liberty views under their release name; the LEF must equal 1.0's.
+# Released copies of the 1.1 Liberty views; the LEF must equal 1.0's.
 eco1-views: eco1-handoff
 	@cmp $(ECO1_HANDOFF)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef || { echo "eco1: the LEF differs from 1.0"; exit 1; }
-	@for corner in $(CORNERS); do cp $(ECO1_HANDOFF)/$(DESIGN)_$$corner.lib $(VIEWS_DIR)/$(DESIGN)_1.1_$$corner.lib; done
+	@cp $(ECO1_BUILD)/views/$(DESIGN)_1.1_*.lib $(VIEWS_DIR)/
 	@echo "eco1: views/$(DESIGN)_1.1_*.lib renewed"
 
 # ----------------------------------------------------------------------------
