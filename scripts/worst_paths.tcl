@@ -279,6 +279,26 @@ foreach name $unannotated_pins {
 }
 dict for {kind count} $kinds { puts [format "  %4d  %s" $count $kind] }
 
+# ----------------------------------------------------------------------------
+# Listed ends
+# ----------------------------------------------------------------------------
+# An optional file of end pins, one a line, so that two layouts can be
+# compared end by end
+if {[info exists ::env(ENDPOINTS)]} {
+    puts "\nlisted ends, worst $word path at $corner (ps)"
+    set handle [open $::env(ENDPOINTS)]
+    foreach name [split [string trim [read $handle]] \n] {
+        set pins [get_pins -quiet $name]
+        if {![llength $pins]} {
+            puts [format "  %9s  %s" absent $name]
+            continue
+        }
+        set worst [lindex [find_timing_paths -path_delay $delay -to $pins] 0]
+        puts [format "  %9s  %s" [expr {$worst eq "" ? "unclocked" : [format %.1f [get_property $worst slack]]}] $name]
+    }
+    close $handle
+}
+
 puts "\nworst path in full"
 report_checks -path_delay $delay -to $worst_endpoint -digits 1 -fields {slew cap fanout}
 with_output_to_variable text [list report_worst_slack -$delay -digits 1]
