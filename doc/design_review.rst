@@ -147,3 +147,68 @@ and is fixed in the specification.
        lead of at least 8 cycles, and the slot count advances on accepted
        symbol-0 starts.
      - Testbench runs ``stalls`` and ``workload``.
+
+3 Cases opened by ECO 1
+=======================
+
+The saturation flag of release 1.1 opened the cases below. Each is settled
+in the specification's ECO section or the interface specification's
+section on the flag.
+
+.. list-table:: Cases of ECO 1
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - A clip and a STATUS write that clears bit 4 take effect in the same
+       ``core_clk`` cycle, and a clear that wins loses the report of that
+       clip.
+     - medium
+     - The set wins, as for bits 2 and 3.
+     - Unit testbench ``tests/unit/status_tb.sv`` of the patched copy
+       (``make eco1-function``, in CI), which clips from three cycles before
+       to three after the write. The top-level testbench cannot align the
+       two through the ports.
+   * - EC-2
+     - The write-back of a clipped bin is not seen at the ports, so a
+       latency counted from it cannot be checked by a testbench that uses
+       the ports alone.
+     - low
+     - The interface specification gives one ``core_clk`` cycle from the
+       write-back and, at the ports, a bound: a STATUS read whose address
+       handshake completes after the clipped bin has left returns the flag
+       set.
+     - Testbench run ``saturation_flag`` checks the bound and the flag
+       clear before the pair could be cancelled. The one-cycle figure is
+       checked by no testbench.
+   * - EC-3
+     - The flag lives in the core domain but is cleared through the AXI
+       slave, so either reset in mid-traffic can meet it set.
+     - medium
+     - The core reset clears it and the AXI reset alone leaves it.
+     - Testbench run ``saturation_flag``: the AXI reset and the core reset
+       each in mid-traffic with the flag set, and a STATUS read in the first
+       cycle after each reset ends.
+   * - EC-4
+     - A new flip-flop joins a released scan chain, whose stages all
+       invert, so the chain's length and polarity change.
+     - medium
+     - Each new flip-flop is followed by an inverter on the chain, and the
+       chain table is written again (chain 6 from 936 to 938 stages).
+     - ``make scan-check`` on the ECO netlist and the floorplan check's
+       chain item (``make eco1-checks``).
+   * - EC-5
+     - The new flip-flop after the subtractors hangs on an ungated leaf
+       about 45 ps earlier than the gated ring registers that launch into
+       it, so its input became the worst path of the layout.
+     - medium
+     - The ECO stage repairs the new paths on extracted wires to a 20 ps
+       margin, with every released cell and net held.
+     - Whole sign-off run of the ECO configuration (``runs/eco1.rst``,
+       section 5).
+

@@ -585,11 +585,14 @@ The patch adds two registers and changes one.
      - changed
      - read data bit 4, now with STATUS bit 4
 
-The set path runs from the canceller, beside the ring in the stream zone,
-west to the register block in the control zone, about 80 um in the ECO's
-placement. It is one register to register path of ``core_clk`` with about
-600 ps to spare, so ``clipped`` stays beside its data cone, where the
-subtractors' depth makes its input the tighter of its two paths.
+The set path runs west from the canceller's registers to the register
+block. It is one register to register path of ``core_clk``. Before the new
+flip-flops were fixed, the ECO script placed each one beside its data cone,
+beside its loads and at the mean of both, and timed it there. The input of
+``clipped`` passes the subtractors and is the tighter of its two paths, so
+``clipped`` stays on the data side, at x = 182.7 um, and
+``cancel_saturated`` beside the read logic at x = 121.4 um. The set path
+between them then has 616.6 ps of setup slack at SS.
 
 11.2 Method
 -----------
@@ -612,8 +615,12 @@ and write the final files.
 11.3 Targets
 ------------
 
-The targets below were set from the synthesized cones before the layout
-run. Synthesis of the copy gives 367 combinational cells in the three cones
+The targets below were set from the synthesized cones before the
+layout run that release 1.1 signs off. The count of rerouted nets was
+first set at 700 from the cones alone. The first layout trial
+(``eco1-trial`` in ``runs/eco1.rst``) showed that detailed routing also
+rewires about 200 released nets next to the new wires, which no edit
+touched, so the target was raised to 900 before that run. Synthesis of the copy gives 367 combinational cells in the three cones
 (315 for ``clipped``, 35 for ``cancel_saturated`` and 41 for read data bit
 4, with shared cells counted once), 376 nets inside them and 228 nets where
 they meet the released logic.
@@ -633,10 +640,10 @@ they meet the released logic.
      - 0
      - every released cell is locked
    * - ``nets_rerouted``
-     - 700 at most
+     - 900 at most
      - 604 cone nets, the clock leaves, scan enables and chain links of the
-       new flip-flops, and the inputs of removed cells, with about 10 % in
-       hand
+       new flip-flops and the inputs of removed cells, and the neighbours
+       that detailed routing moves to clear its markers
 
 Setup, hold, port budgets, IR drop, the SLVT share and the project's
 floorplan, clock and site checks hold as for release 1.0. The ports, pin
