@@ -13,3 +13,17 @@ charoite_cic,setup_slack_ns,0.032502
 charoite_cic,synth_cells,59106
 charoite_cic,timed_endpoints,73494
 charoite_cic,wire_length_um,487576
+charoite_cic_eco1,bench_cycles,441595
+charoite_cic_eco1,bench_pair_drain_cycles,27618
+charoite_cic_eco1,cell_area_um2,10879.4
+charoite_cic_eco1,core_area_um2,35530.4
+charoite_cic_eco1,die_area_um2,36474.3
+charoite_cic_eco1,excepted_endpoints,0
+charoite_cic_eco1,exceptions,1
+charoite_cic_eco1,hold_slack_ns,0.007403
+charoite_cic_eco1,period_ns,1
+charoite_cic_eco1,power_mw,42.0098
+charoite_cic_eco1,setup_slack_ns,0.032503
+charoite_cic_eco1,synth_cells,59259
+charoite_cic_eco1,timed_endpoints,73504
+charoite_cic_eco1,wire_length_um,492183
