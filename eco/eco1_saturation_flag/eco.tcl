@@ -405,15 +405,20 @@ foreach inst $new_flops {
     puts "scan: [$inst getName] after [$anchor getName] on chain $chain"
 }
 
+# The last column says whether a stage's scan input carries the chain's
+# input inverted: once for each stage before it, and once more for each
+# scan inverter.
+set new_names [lmap inst $new_flops { $inst getName }]
 set handle [open $place_dir/scan_chains.tsv w]
 puts $handle $chain_header
 dict for {chain members} $chains {
     set index 0
-    set inverted 0
+    set inversions 0
     foreach member $members {
         lassign $member clock name
-        puts $handle [join [list $chain $clock $index $name [expr {$index % 2}]] \t]
+        puts $handle [join [list $chain $clock $index $name [expr {$inversions % 2}]] \t]
         incr index
+        incr inversions [expr {$name in $new_names ? 2 : 1}]
     }
 }
 close $handle
