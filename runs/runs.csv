@@ -13,3 +13,7 @@ route-2,committed RTL,GDS,16.4,0.0,9.8,0,0,20924,248.8,,0,65963,0.2,routing.rst
 route-3-trial,committed RTL,GDS,11.7,0.0,10.1,0,0,,251.6,,0,66633,3.6,closure.rst
 route-3,committed RTL,GDS,23.6,0.0,8.3,0,0,20969,244.7,,0,66502,0.0,closure.rst
 signoff-1.0,committed RTL,GDS signed off,32.5,0.0,7.4,0,0,20969,,,0,66502,0.0,signoff_release.rst
+eco1-trial,release 1.0 and ECO 1 patch,ECO routed,5.6,0.0,8.3,0,0,,244.4,,0,66867,0.0,eco1.rst
+eco1,release 1.0 and ECO 1 patch,GDS,23.7,0.0,8.3,0,0,21005,244.4,,0,66867,0.0,eco1.rst
+eco1-record,release 1.0 and ECO 1 patch,GDS judged,32.5,0.0,7.4,0,0,21005,,,0,66867,0.0,eco1.rst
+eco1-signoff,release 1.0 and ECO 1 patch,GDS signed off,32.5,0.0,7.4,0,0,21005,,,0,66867,0.0,eco1.rst
