@@ -451,8 +451,12 @@ was run again and wrote the same final DEF.
 * A clip and a clearing write in the same cycle are checked by the flag's
   unit testbench alone, and the one-cycle latency from the write-back by
   no testbench (review cases EC-1 and EC-2).
-* One mutant of the default draw lies in the new logic. No further draw
-  was run on it.
+* One mutant of the default draw lies in the new logic. A second draw
+  (``--only mutants --seed 1``, 345 s) caught 29 of 30 and 19 of 20 and
+  drew none in the new logic. It left two survivors in release 1.0's
+  logic, ``u_estimator.tone_rotation`` with bit 1 of a write address
+  inverted and ``u_resampler.tone_exhausted`` stuck at 0 on a group end.
+  Neither has been answered by a better test or argued yet.
 * The rule deck ran on the 201 squares that four draws reached, which hold
   every new cell and every rerouted net with wires, and not on the rest
   of the die.
