@@ -17,3 +17,4 @@ eco1-trial,release 1.0 and ECO 1 patch,ECO routed,5.6,0.0,8.3,0,0,,244.4,,0,6686
 eco1,release 1.0 and ECO 1 patch,GDS,23.7,0.0,8.3,0,0,21005,244.4,,0,66867,0.0,eco1.rst
 eco1-record,release 1.0 and ECO 1 patch,GDS judged,32.5,0.0,7.4,0,0,21005,,,0,66867,0.0,eco1.rst
 eco1-signoff,release 1.0 and ECO 1 patch,GDS signed off,32.5,0.0,7.4,0,0,21005,,,0,66867,0.0,eco1.rst
+eco1-record2,release 1.0 and ECO 1 patch,GDS signed off,32.5,0.0,7.4,0,0,21005,,,0,66867,0.0,eco1.rst
