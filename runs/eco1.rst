@@ -415,15 +415,16 @@ clear winning over the set, with the core reset leaving the flag, and with
 every STATUS write clearing it were each refused by the testbench or the
 unit testbench of the flag.
 
-After that fix a second whole run with ``--record`` in the working
-checkout (run ``eco1-record2``, on the same layout) ended with the line
-below and wrote the same figures to ``runs/signoff.csv``.
+After that fix, and after the clean-checkout and release runs described
+next, a second whole run with ``--record`` in the working checkout (run
+``eco1-record2``, on the same layout) ended with the line below and wrote
+the same figures to ``runs/signoff.csv``.
 
 .. code-block:: text
 
    SIGNOFF PASS charoite_cic_eco1: 30 passed; not applicable: antenna, levels, faults, record
 
-``make eco1-signoff`` was then run once on a clean clone of commit
+``make eco1-signoff`` was run once on a clean clone of commit
 ``8cfa722`` with an empty build folder, at four threads (run
 ``eco1-signoff``, 3920 s). It synthesized release 1.0 and built every
 layout stage again, with the same final DEF as release 1.0
