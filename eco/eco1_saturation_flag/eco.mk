@@ -17,7 +17,7 @@ ECO1_CONFIG   = signoff/$(DESIGN)_eco1.toml
 ECO1_PATCHES  = $(wildcard $(ECO1)/*.patch)
 ECO1_COPIED   = rtl tb model tests design.json
 ECO1_BASE     = $(PLACE_DIR)/15_finish.odb
-ECO1_CASES    = workload saturation saturation_flag
+ECO1_CASES    = workload collide saturation saturation_flag
 
 # Sub-makes that run the 1.0 rules for the GDS, the views and the checks on
 # the ECO's final files. They keep the 1.0 stage folder, which is current.

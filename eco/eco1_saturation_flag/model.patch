@@ -16,6 +16,17 @@ diff -ruN a/model/README.rst b/model/README.rst
     * - ``run_case``
       - runs a stimulus and an event list and fills in the expected responses
         and read data
+@@ -120,8 +122,8 @@
+      - 9.1 and 10.4 dB
+      - 15.9 and 15.1 dB
+    * - ``collide``
+-     - 6.3 dB
+-     - 8.3 dB
++     - 5.9 dB
++     - 8.5 dB
+ 
+ 4 Physics check
+ ===============
 @@ -218,6 +220,14 @@
     * - Register decode
       - Address bits 1:0 are ignored. A COMMIT write with bit 0 clear is
@@ -241,7 +252,24 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      case.read(model.ADDRESS_STATUS)
      return case, 4
  
-@@ -254,45 +293,102 @@
+@@ -224,10 +263,13 @@
+ 
+ 
+ def case_collide():
+-    cells = ((101, 2000.0), (107, 1400.0))
+-    carrier = Carrier(1004, cells, 11)
++    # Offset 0 with both cells at v = 0 puts tone 199 in the second-last
++    # resampler group only, so the last group of each pass must come out
++    # without a tone. The other cases keep offset 11, where it never does.
++    cells = ((102, 2000.0), (108, 1400.0))
++    carrier = Carrier(1004, cells, 0)
+     case = CaseBuilder()
+-    case.configure(carrier_config(cells, avg_shift=0))
++    case.configure(carrier_config(cells, freq_offset=0, avg_shift=0))
+     case.strobe_frame()
+     case.strobe_slot()
+     case.add_slot(carrier, 0, range(3))
+@@ -254,45 +296,102 @@
      return case, 1
  
  
@@ -372,7 +400,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def case_resume():
      cells = ((101, 2000.0), (231, 1000.0))
      carrier = Carrier(1008, cells, 11)
-@@ -325,6 +421,7 @@
+@@ -325,6 +424,7 @@
      "collide": case_collide,
      "cell_ids": case_cell_ids,
      "saturation": case_saturation,
@@ -380,7 +408,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      "resume": case_resume,
      "unframed": case_unframed,
  }
-@@ -369,6 +466,15 @@
+@@ -369,6 +469,15 @@
      expect(32767 in rotated and -32768 in rotated, name, "rotated G does not saturate both ways")
  
  
@@ -396,7 +424,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def crs_suppression(case, output):
      """CRS power removed from each cancelled pair, in dB, in pair order."""
      symbols = []
-@@ -400,6 +506,7 @@
+@@ -400,6 +509,7 @@
  
  def generate(name, output_root, dump_root):
      case, pairs = CASES[name]()
@@ -404,7 +432,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      result, output, resolved = model.run_case(case.stimulus, case.events)
      expect(result.held is None and result.current is None, name, "a symbol is left inside the block")
      expect(len(result.pairs) == pairs, name, "%d pairs cancelled, %d planned" % (len(result.pairs), pairs))
-@@ -407,6 +514,8 @@
+@@ -407,6 +517,8 @@
          check_reconfig(name, resolved)
      if name == "saturation":
          check_saturation(name, result.pairs[0])

@@ -389,7 +389,17 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
       - 17136
       - 4
     * - ``short``
-@@ -125,9 +138,18 @@
+@@ -109,7 +122,8 @@
+      - 10404
+      - 3
+    * - ``collide``
+-     - cells 101 and 107, whose tones collide, symbols 0 to 2
++     - cells 102 and 108, whose tones collide, with ``freq_offset`` 0,
++       symbols 0 to 2
+      - 1836
+      - 74
+      - 1836
+@@ -125,9 +139,18 @@
       - near full-scale bins, ``tap_step`` 0 and a large kernel, so that
         ``G`` and ``Y - E`` saturate both ways, symbols 0 to 2
       - 1836
