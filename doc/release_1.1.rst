@@ -157,9 +157,13 @@ notes, section 4) hold for release 1.1 too. The items below are new.
 * One mutant of the default draw lies in the new logic. The other faults
   of the flag were probed by hand on scratch copies (``runs/eco1.rst``,
   section 9), not by the mutant check.
-* A second mutant draw (seed 1) left two survivors in release 1.0's logic,
-  in ``u_estimator.tone_rotation`` and ``u_resampler.tone_exhausted``
-  (``runs/eco1.rst``, section 10). They have no better test yet.
+* A second mutant draw (seed 1), run after the release runs, left two
+  survivors in release 1.0's logic (``runs/eco1.rst``, section 11). The
+  1.1 ``collide`` case was made again at ``freq_offset`` 0 and now catches
+  the one that changes the output, though only where the tone SRAM does
+  not start at zero; the other is argued to change no output. The function
+  checks and gate-level simulation were run again on the new case, the
+  whole sign-off run was not.
 * The cone of ``clipped`` copies the antenna selects and the four
   subtractors (315 cells) instead of reusing the released ones, since
   their overflow has no net of its own in the released netlist.

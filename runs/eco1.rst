@@ -460,12 +460,58 @@ was run again and wrote the same final DEF.
 * A clip and a clearing write in the same cycle are checked by the flag's
   unit testbench alone, and the one-cycle latency from the write-back by
   no testbench (review cases EC-1 and EC-2).
-* One mutant of the default draw lies in the new logic. A second draw
-  (``--only mutants --seed 1``, 345 s) caught 29 of 30 and 19 of 20 and
-  drew none in the new logic. It left two survivors in release 1.0's
-  logic, ``u_estimator.tone_rotation`` with bit 1 of a write address
-  inverted and ``u_resampler.tone_exhausted`` stuck at 0 on a group end.
-  Neither has been answered by a better test or argued yet.
+* One mutant of the default draw lies in the new logic, and no draw was
+  made to reach more of it.
+
+11 Second mutant draw
+=====================
+
+A second draw on the patched copy (``--only mutants --seed 1``, 345 s,
+after the release runs) caught 29 of 30 and 19 of 20 and drew nothing in
+the new logic. It left two survivors in release 1.0's logic.
+
+* 107 (control), ``u_resampler.tone_exhausted`` stuck at 0 on a group
+  end, changes the output. With ``freq_offset`` 0 and both cells at
+  v-shift 0, tone 199 is issued in the second-last resampler group, and the
+  last group of each pass must carry no tone. The mutant issues tones 200
+  to 206 there, which read tone-RAM words that the estimator never
+  writes, so output bins 608 to 611 differ wherever the SRAM did not start
+  at zero. Every case used an offset of 11 or 22, where this never
+  happens. The 1.1 ``collide`` case now uses cells 102 and 108 with
+  ``freq_offset`` 0 (``model.patch``; ``make eco1-source`` generates it),
+  and its run catches the mutant. From an all-zero SRAM the mutant only
+  delays the output by 44 cycles, which the testbench does not check.
+* 22, bit 1 of a constant write address inverted in
+  ``u_estimator.tone_rotation``, changes no output. The mutated writes are
+  the four clears at ``pair_start``, so one entry is cleared twice and one
+  keeps its value. Setup then rewrites every entry in 16 steps of
+  ``{old[14:0], 0}`` plus ``rot_step`` or 0, which shifts any old value
+  out of all 16 bits, and the entries are read for observations only after
+  setup, since ``pending`` is cleared at ``pair_start`` and set only in the
+  correlation state. A scratch copy with the mutated clears passed all 12
+  runs from all-ones and random starts.
+
+With the new ``collide`` case, the seed 1 draw and the default draw were
+run again, with the bench, coverage and gate-level simulation, on the
+layout ``eco1`` (run ``eco1-function2``):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 21 s
+   PASS  bench        16 of 16 items passed, 43 s
+   PASS  coverage     3 of 3 items passed, 49 s
+   PASS  gatesim      24 of 24 items passed, 1018 s
+   PASS  mutants      2 of 2 items passed, 1081 s
+   PASS  record       3 of 3 items passed, 0 s
+   seed 1:  all 96.7 % (29 of 30), control 100 % (20 of 20); survivor 22 only
+
+The default draw's verdicts are those of section 9, with the same four
+survivors.
+
+The whole sign-off run was not repeated after this change, so the clean
+checkout run and the release run of section 9 judged the previous
+``collide`` case.
+
 * The rule deck ran on the 201 squares that four draws reached, which hold
   every new cell and every rerouted net with wires, and not on the rest
   of the die.
