@@ -28,7 +28,7 @@ views: handoff
 # Views, one layout session a corner
 # ----------------------------------------------------------------------------
 # The SS session also writes the abstract and the netlists.
-$(HANDOFF_DIR)/%.done: $(FINAL_DEF) flow/handoff.tcl flow/settings.tcl $(VIEW_SDC) scripts/finish_views.py
+$(HANDOFF_DIR)/%.done: $(FINAL_DEF) flow/handoff.tcl flow/settings.tcl $(GRADE_SETTINGS) $(VIEW_SDC) scripts/finish_views.py
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "hand-off views at $*: $(HANDOFF_DIR)"
 	@start=$$(date +%s); \

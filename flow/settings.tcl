@@ -221,3 +221,19 @@ foreach vt {L R SL} {
     }
 }
 set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/final"}]
+
+# ----------------------------------------------------------------------------
+# Clock check
+# ----------------------------------------------------------------------------
+# Limits of scripts/check_clocks.tcl in ps, as the specification derives them
+set check_clock_skew_ss      40.0
+set check_clock_insertion_ss 350.0
+set check_clock_sram_lead_ff 30.0
+
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+# A speed grade of the macro reads its own settings over these.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

@@ -11,10 +11,10 @@ set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/final/charoi
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
-# Times in ps
-set limit_skew_ss      40.0
-set limit_insertion_ss 350.0
-set limit_sram_lead_ff 30.0
+# Times in ps, from the settings
+set limit_skew_ss      $check_clock_skew_ss
+set limit_insertion_ss $check_clock_insertion_ss
+set limit_sram_lead_ff $check_clock_sram_lead_ff
 
 set failures 0
 proc result {name ok detail} {
