@@ -19,6 +19,10 @@ export THREADS
 FLOW_HOOKS = tools/hooks.tcl
 export FLOW_HOOKS
 
+# Settings of a speed grade, read over flow/settings.tcl; none for release 1.0
+GRADE_SETTINGS ?=
+export GRADE_SETTINGS
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -73,8 +77,8 @@ $(SYNTH_DIR)/units/$(DESIGN).v: $(SYNTH_DIR)/synth.key
 # before, whose text it holds.
 define layout_stage
 $(PLACE_DIR)/$(1).key: FORCE $(previous_$(1))
-	$$(call write_key,sha256sum flow/common.tcl flow/settings.tcl flow/$(script_$(1)).tcl $$(FLOW_HOOKS) $$(FUNC_SDC) \
-	    $$(SHIFT_SDC) $(previous_$(1)); echo "$$(PLACE_REGIONS)"; $$(PNR) -version)
+	$$(call write_key,sha256sum flow/common.tcl flow/settings.tcl $$(GRADE_SETTINGS) flow/$(script_$(1)).tcl \
+	    $$(FLOW_HOOKS) $$(FUNC_SDC) $$(SHIFT_SDC) $(previous_$(1)); echo "$$(PLACE_REGIONS)"; $$(PNR) -version)
 
 $(PLACE_DIR)/$(1).odb: $(PLACE_DIR)/$(1).key
 	@echo "layout stage $(1): flow/$(script_$(1)).tcl"
