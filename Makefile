@@ -94,6 +94,7 @@ include tools/tools.mk
 include tools/checks.mk
 include handoff.mk
 include eco/eco1_saturation_flag/eco.mk
+include grade_1200/grade.mk
 
 # ----------------------------------------------------------------------------
 # Targets
