@@ -94,6 +94,7 @@ for {set round 0} {$round < 12 && [llength $open]} {incr round} {
 }
 
 # Fill, decap and taps are left out, so a finished layout shows its logic.
+set mix {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { paint [$inst getBBox] 2; continue }
     if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} continue
@@ -106,6 +107,33 @@ foreach inst [$block getInsts] {
         set colour 4
     }
     paint [$inst getBBox] $colour
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+        dict incr mix $colour,$flavour
+    }
+}
+
+# Threshold mix by unit, when MIX names a table to write
+if {[info exists ::env(MIX)]} {
+    set handle [open $::env(MIX) w]
+    puts $handle [format "%-22s %7s %7s %7s %7s %6s %6s" unit cells L R SL "L %" "SL %"]
+    set totals {L 0 R 0 SL 0}
+    foreach {colour unit} {5 estimator 6 resampler 7 crs_generator 8 registers 9 stream_ring_canceller
+                           10 sram_wrappers 3 bitslice_registers 4 clock_and_port_buffers} {
+        set row {}
+        foreach flavour {L R SL} {
+            set count [expr {[dict exists $mix $colour,$flavour] ? [dict get $mix $colour,$flavour] : 0}]
+            lappend row $count
+            dict incr totals $flavour $count
+        }
+        lassign $row low regular super
+        set cells [expr {$low + $regular + $super}]
+        puts $handle [format "%-22s %7d %7d %7d %7d %6.1f %6.1f" $unit $cells $low $regular $super \
+            [expr {$cells ? 100.0 * $low / $cells : 0}] [expr {$cells ? 100.0 * $super / $cells : 0}]]
+    }
+    set cells [expr {[dict get $totals L] + [dict get $totals R] + [dict get $totals SL]}]
+    puts $handle [format "%-22s %7d %7d %7d %7d %6.1f %6.1f" total $cells [dict get $totals L] [dict get $totals R] \
+        [dict get $totals SL] [expr {100.0 * [dict get $totals L] / $cells}] [expr {100.0 * [dict get $totals SL] / $cells}]]
+    close $handle
 }
 
 # PNG with a palette: one filter byte before each row.

@@ -255,6 +255,17 @@ foreach lane [lsort -dictionary [dict keys $lanes]] {
     puts [format "  tone window to %-22s %7.1f" $lane [get_property $worst slack]]
 }
 
+# Worst crossing each way between the clocks, which carry 20 ps more
+# uncertainty and share only their source
+puts "\nclock crossings, worst $word path at $corner (ps)"
+print_heading
+foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+    set worst [worst_data_path -from [get_clocks $from] -to [get_clocks $to]]
+    if {$worst eq ""} { lappend missing "crossing $from to $to"; continue }
+    puts "  $from to $to"
+    print_path [classify [describe $worst]]
+}
+
 # ----------------------------------------------------------------------------
 # Unannotated drivers
 # ----------------------------------------------------------------------------
