@@ -200,3 +200,4 @@ ci:
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory eco1-function
 	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory g1200-ci

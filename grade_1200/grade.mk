@@ -27,7 +27,7 @@ G1200_MAKE = $(MAKE) --no-print-directory RTL_LIST=$(ECO1_SOURCE)/rtl/files.f FU
     SIGNOFF_CONFIG=$(G1200_CONFIG) SIGNOFF_DIR=$(G1200_BUILD)/signoff/full CHECK_DIR=$(G1200_BUILD)/checks
 
 .PHONY: g1200-source g1200-synth g1200-place g1200-final g1200-picture g1200-handoff g1200-views g1200-checks \
-        g1200-lef-check g1200-early g1200-ci g1200-signoff
+        g1200-lef-check g1200-paths g1200-early g1200-ci g1200-signoff
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -51,8 +51,15 @@ g1200-final: g1200-place
 	@$(G1200_MAKE) final
 	@sha256sum $(G1200_FINAL)/$(DESIGN).def
 
+# Final layout by unit, with the threshold mix of each unit
+$(G1200_BUILD)/units.png: $(G1200_FINAL)/$(DESIGN).def flow/unit_map.tcl
+	@DEF=$< SITES=$(G1200_PLACE)/bitslice_sites.tsv PICTURE=$@ MIX=$(G1200_BUILD)/vt_mix.rpt \
+	    $(VIEWER) -no_init -exit flow/unit_map.tcl > $(G1200_BUILD)/units.log 2>&1 \
+	    || { tail -20 $(G1200_BUILD)/units.log; exit 1; }
+	@cat $(G1200_BUILD)/vt_mix.rpt
+
 g1200-picture: g1200-final
-	@$(G1200_MAKE) $(G1200_FINAL)/units.png
+	@$(MAKE) --no-print-directory $(G1200_BUILD)/units.png
 
 # ----------------------------------------------------------------------------
 # Views
@@ -83,9 +90,14 @@ g1200-lef-check: g1200-handoff
 # ----------------------------------------------------------------------------
 # Checks and sign-off
 # ----------------------------------------------------------------------------
+# The floorplan check reads the routed database before fill, whose
+# utilization and threshold mix it can judge, since fill counts as cells.
 g1200-checks: g1200-handoff
 	@status=0; \
-	for target in check-floorplan check-clocks check-sites check-views check-views-broken; do \
+	PLACE_DIR=$(G1200_PLACE) DEF=$(G1200_PLACE)/14_eco.def $(CHECK_FLOORPLAN) > $(G1200_FINAL)/check_floorplan.log 2>&1 \
+	    || status=1; \
+	grep -E '^(check|FAIL|PASS)' $(G1200_FINAL)/check_floorplan.log; \
+	for target in check-clocks check-sites check-views check-views-broken; do \
 	    $(G1200_MAKE) $$target || status=1; \
 	done; \
 	$(G1200_MAKE) xcheck CHECK_NETLIST=$(G1200_FINAL)/$(DESIGN).v || status=1; \
@@ -93,6 +105,20 @@ g1200-checks: g1200-handoff
 	    || status=1; \
 	$(MAKE) --no-print-directory g1200-lef-check || status=1; \
 	exit $$status
+
+# Worst paths of the final layout on a sign-off run's parasitics, with the
+# slack of release 1.0's ten worst setup and hold ends
+G1200_SPEF_DIR ?= $(G1200_BUILD)/signoff/full/parasitics
+
+g1200-paths:
+	@mkdir -p $(G1200_BUILD)/worst
+	@for corner in SS FF; do \
+	    ends=$(G1200)/release_1.0_setup_ends.txt; [ $$corner = FF ] && ends=$(G1200)/release_1.0_hold_ends.txt; \
+	    DEF=$(G1200_FINAL)/$(DESIGN).def SPEF=$(G1200_SPEF_DIR)/$$corner.spef CORNER=$$corner ENDPOINTS=$$ends \
+	    FUNC_SDC=$(G1200_SDC) $(VIEWER) -no_init -exit scripts/worst_paths.tcl > $(G1200_BUILD)/worst/$$corner.log 2>&1 \
+	        || { grep -E '^FAIL' $(G1200_BUILD)/worst/$$corner.log; exit 1; }; \
+	    echo "worst paths at $$corner: $(G1200_BUILD)/worst/$$corner.log"; \
+	done
 
 g1200-early: g1200-place
 	@$(G1200_MAKE) early

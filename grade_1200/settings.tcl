@@ -29,5 +29,5 @@ set eco_setup_margin 5
 # Skew and insertion keep release 1.0's share of the period; the SRAM lead
 # serves hold at the SRAM pins and does not scale.
 set check_clock_skew_ss      33.0
-set check_clock_insertion_ss 292.0
+set check_clock_insertion_ss 291.0
 set check_clock_sram_lead_ff 30.0
