@@ -212,3 +212,78 @@ section on the flag.
      - Whole sign-off run of the ECO configuration (``runs/eco1.rst``,
        section 5).
 
+
+4 Cases of the 1,200 MHz grade
+==============================
+
+The grade's section of the specification was read against the requirements
+and the grade's limits alone, and each case below was worked through at 833
+ps. The section was then changed as the fix column gives. Cases that held
+(the stream and AXI port budgets, the other path classes, SRAM reads at SS
+and their hold at FF, utilization, the outline, the SLVT share, the power
+arithmetic, scan shift and the drain time) are not listed.
+
+.. list-table:: Cases of the 1,200 MHz grade
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - Useful skew of 40 ps at the product registers takes 40 ps of setup
+       from the one-cycle accumulate after them and about 20 ps of hold
+       from the scan hop into them at FF, while the planned bound (hold of
+       the paths into the accumulators) only improves, so it would pass a
+       failing netlist.
+     - medium
+     - The delay is bounded by the setup at SS of the paths that leave the
+       product registers and the hold at FF of every path that ends at one,
+       in both modes, and the scan shift simulation must pass.
+     - Not exercised: the grade closed without useful skew, so no delay
+       buffer was inserted (``runs/grade_1200.rst``).
+   * - GR-2
+     - The section gave crossings between the clocks the AXI budget of 803
+       ps. A crossing has 833 - 30 - 20 = 783 ps, and the derates act on
+       nearly all of two separate trees, so a crossing at +150 ps in
+       release 1.0 would miss by 17 ps.
+     - medium
+     - Crossings have a row of their own at 783 ps, and the grade's layout
+       must show the worst crossing in each direction.
+     - Whole sign-off run of the grade (slack at SS, both clocks), and the
+       worst crossings in ``runs/grade_1200.rst``.
+   * - GR-3
+     - Read as loading the SRAMs with the specification's 12.0 mW alone,
+       the sign-off IR analysis would carry a third of the 35.7 mW that
+       the section estimates, and the drop near the SRAMs would scale from
+       0.65 % to about 2.3 % at the estimated power.
+     - medium
+     - No change to the design. The analysis adds the specification's
+       figure to each SRAM's power on the workload (release 1.1's run
+       carried 29.8 mW in the SRAMs), and the section now says so.
+     - Whole sign-off run of the grade (ir), with the SRAM loads of its
+       analysis quoted in ``runs/grade_1200.rst``.
+   * - GR-4
+     - The SRAM write bus class needs 77.2 ps, and LVT's 10 % on its 13
+       stages gives 77 ps at best, none of it on the wires along the strip,
+       so the class would close with no margin or miss by about 5 ps.
+     - medium
+     - The class is planned for a 20 ps margin, with SLVT freed after LVT.
+     - The write-bus risk in ``runs/grade_1200.rst`` and the whole sign-off
+       run's slack at SS.
+   * - GR-5
+     - A faster SLVT tree shortens each SRAM clock lead in proportion, so
+       a lead of 30 to 35 ps at FF in release 1.0 falls to 25.5 to 29.8 ps,
+       under the 30 ps target.
+     - low
+     - The tree stage moves each tap until its lead at FF is 36 ps or more,
+       and the clock check holds 30 ps.
+     - ``make g1200-checks`` (clock check on the grade's final layout).
+   * - GR-6
+     - 35 % of 833 ps is 291.55 ps, and the section gave 292 ps, rounded
+       the loose way.
+     - low
+     - The insertion target is 291 ps.
+     - ``make g1200-checks`` (clock check with 291 ps).

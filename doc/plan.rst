@@ -649,3 +649,207 @@ Setup, hold, port budgets, IR drop, the SLVT share and the project's
 floorplan, clock and site checks hold as for release 1.0. The ports, pin
 shapes, pin order, outline and the place of every released cell are held
 by the sign-off configuration ``signoff/charoite_cic_eco1.toml``.
+
+12 The 1,200 MHz grade
+======================
+
+Release 1.2 is release 1.1's function implemented anew for a ``core_clk``
+of 833 ps (1.2 GHz) and an ``axi_clk`` of 1,666 ps, in the slot of release
+1.0. The RTL, testbench and cases are release 1.1's, as ``make eco1-source``
+writes them, and no RTL change is planned. The macro keeps release 1.0's
+outline, pins and pin order, so the chip can take either grade in one slot.
+Placement, the clock tree and routing are free. The grade has its own
+constraints (``constraints/func_1200.sdc``; shift keeps
+``constraints/scan_shift.sdc``, since it stays at 100 MHz), its own layout
+settings (``grade_1200/settings.tcl``, read over the 1.0 settings) and its
+own sign-off configuration (``signoff/charoite_cic_1200.toml``).
+
+12.1 Targets
+------------
+
+The grade's limits differ from release 1.0's as the table below gives.
+Everything else, from the slot to the drain time of a pair, is release
+1.0's.
+
+.. list-table:: Targets that change with the grade
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Release 1.0
+     - Grade
+   * - ``core_clk`` and ``axi_clk`` periods
+     - 1,000 and 2,000 ps
+     - 833 and 1,666 ps
+   * - Stream inputs and outputs on ``core_clk``
+     - 400 and 450 ps
+     - 334 and 375 ps (40 and 45 %)
+   * - AXI, strobes, AXI reset and scan chain 15 on ``axi_clk``
+     - 1,000 ps
+     - 833 ps (50 %)
+   * - SRAM power for the IR analysis
+     - 1.5 and 1.0 mW
+     - 1.8 and 1.2 mW
+
+Uncertainty (30 ps setup, 8 ps hold, 20 ps more between the clocks), the
+5 % derates, 10 % on the SRAMs, the SS and FF corners and the shift
+constraints are unchanged.
+
+12.2 Path classes at 833 ps
+---------------------------
+
+A ``core_clk`` register path at SS has 803 ps from the launching edge, less
+the setup time of the capturing flip-flop and what the 5 % clock derates
+take from the part of the tree that the two registers do not share (13.8 ps
+on release 1.0's worst path). The table below takes each class of release
+1.0's worst-path record (run ``route-3``) to 833 ps with release 1.0's cells,
+and gives what the grade needs and how it is met.
+
+.. list-table:: Path classes at 833 ps
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Class
+     - 1.0 slack (ps)
+     - With 1.0's cells at 833 ps
+     - Need and plan
+   * - Multipliers of the resampler and estimator lanes
+     - +32.5
+     - -134.5
+     - 135 ps and a margin, 17 % of an 818 ps data path. Synthesis at 833
+       ps maps more of it to LVT and shortens the adder trees, repair swaps
+       RVT cells on the path to LVT and then SLVT, and useful skew at the
+       product registers is held in reserve (section 12.4).
+   * - SRAM write bus into the wrappers
+     - +89.8
+     - -77.2
+     - 77 ps and a margin of 20 ps on 13 stages of control logic, 12.6 %.
+       Wire along the strip does not speed up with the cells, so LVT alone
+       is not enough. Repair frees SLVT after LVT for every path that
+       still misses its margin, this one among them.
+   * - Ring read across the strip to the canceller
+     - +276.0
+     - +109.0
+     - nothing
+   * - Tone window broadcast to the resampler lanes
+     - +573.2
+     - +406.2
+     - nothing
+   * - SRAM access into the wrapper registers, at SS
+     - +720.5
+     - +553.5
+     - nothing; the access itself (239.8 ps with its 10 % derate) does
+       not scale with the clock
+   * - Stream ports
+     - 570 and 520 ps inside
+     - 469 and 428 ps inside
+     - nothing; the stream ports are registered (section 9), so a port
+       path is a register, a port buffer and at most a few cells
+   * - AXI ports
+     - 970 ps inside
+     - 803 ps inside
+     - nothing
+   * - Crossings between ``core_clk`` and ``axi_clk``
+     - 950 ps
+     - 783 ps
+     - A crossing is one ``core_clk`` period less 50 ps of uncertainty,
+       and the two trees share only their source, so the derates act on
+       nearly all of both (about 28 ps). The grade's layout must show each
+       direction's worst crossing, since release 1.0's record gives none.
+   * - AXI input hold at FF
+     - +7.4
+     - +7.4
+     - Hold does not scale with the period, but faster cells and a faster
+       tree move it. Hold repair keeps a 10 ps margin at FF, and the ECO
+       stage mends what misses 5 ps on extracted wires.
+   * - SRAM pin hold at FF
+     - +19.1
+     - +19.1
+     - The SRAM clocks keep a lead of at least 30 ps at FF. A faster tree
+       shortens a lead in proportion, so the tree stage moves each SRAM tap
+       until its lead at FF is 36 ps or more, as in release 1.0.
+
+12.3 Synthesis and threshold voltages
+-------------------------------------
+
+Synthesis runs on the grade's constraints, so it builds for 833 ps with
+the late derate of 10 % of section 9. It maps LVT and RVT cells and no SLVT.
+Placement repairs first without SLVT, then with SLVT freed and leakage
+priced, so that SLVT is taken only where LVT does not close a path. The
+clock trees are built of SLVT ``BUFx12`` cells (section 12.4). The trial
+synthesis of the grade gave 65,160 cells, 30 % of them LVT, against 59,266
+cells and 17 % LVT at 1,000 ps. The expected SLVT share is under 5 %: the
+tree's 500 to 600 buffers and the few cells that repair swaps. The
+floorplan check holds the share to the specification's 28 %. Were more
+needed, the multiplier lanes alone hold about 45,000 cells, so the limit
+would still leave most of them in LVT and RVT.
+
+12.4 Clock tree and useful skew
+-------------------------------
+
+The tree of release 1.0 was built of LVT ``BUFx12`` cells and reached its
+latest register after 306 ps at SS. Kept at the same share of the period,
+the insertion limit of the project's clock check becomes 291 ps, which an
+LVT tree does not meet. The grade builds both trees of SLVT ``BUFx12``
+cells, which also shortens the part of the tree that the 5 % derates act
+on. The SRAM taps and the delay of ``axi_clk`` to ``core_clk``'s mean are
+built as in release 1.0, with 65 ps for the two buffers of an SRAM tap.
+
+Release 1.0's record found the launch clock of the multiplier paths 38 to
+44 ps later than the capture clock at the product registers, as read with
+the derates. Should the multiplier class miss after routing, a delay buffer
+ahead of the leaf buffers of the product registers moves their capture
+edge later by the same amount that it delays their launch. The delay is
+therefore bounded by the setup slack at SS of the paths that leave the
+product registers (the one-cycle accumulate into the accumulators) and by
+the hold slack at FF of every path that ends at a product register, in
+``func`` and in ``scan_shift``, whose scan input has no logic before it.
+Both must stay positive, and the scan shift simulation must pass on the
+netlist, before such a delay is kept.
+
+The project's clock check keeps release 1.0's shares of the period.
+
+.. list-table:: Clock targets of the grade
+   :header-rows: 1
+   :widths: 44 16 16 24
+
+   * - Figure
+     - Release 1.0
+     - Grade
+     - Derivation
+   * - register skew, each clock, at SS
+     - 40 ps
+     - 33 ps
+     - 4 % of the period
+   * - latest register arrival at SS
+     - 350 ps
+     - 291 ps
+     - 35 % of the period, rounded down
+   * - SRAM clock lead at FF, at least
+     - 30 ps
+     - 30 ps
+     - serves hold at the SRAM pins, which does not scale
+
+12.5 Size, utilization and power
+--------------------------------
+
+The outline is release 1.0's, with 35,530 um2 of core. Release 1.0 started
+at 53.8 % utilization and reached 59.0 % routed. The grade's trial synthesis
+has 6.5 % more cell area than release 1.1's (9,503 against 8,921 um2
+without the SRAMs). A placed utilization of about 60 % and about 64 % routed
+are expected, under the floorplan check's 75 %. The zones and bit-slice
+sites are release 1.0's.
+
+Power on the workload at TT was 42.0 mW at 1.0 GHz (29.8 mW in the SRAMs,
+0.93 mW of leakage; an estimate, since the SRAM views are typical-only). At
+1.2 GHz the SRAMs take about 35.7 mW and the logic's switching about 14.9
+mW (20 % for the clock and 10 % for the cells). LVT and SLVT leak several
+times as much as RVT, so leakage rises to about 1.5 mW. About 52 mW are
+expected. The sign-off IR analysis takes each SRAM's power from its view on
+the workload and adds the specification's figure to it. Release 1.1's run
+carried 4.32 mW for each 256x128 (1.5 mW of it added) and 3.84 mW for the
+64x256 (1.0 mW added), 29.8 mW in all, and dropped 0.46 % on VDD and 0.65 %
+on VSS. At 1.2 GHz the views' part grows with the clock and the added part
+is 1.8 and 1.2 mW, so the analysis carries about 35 mW in the SRAMs and
+about 52 mW in all, and the drop is expected to grow in proportion to about
+0.8 %, against the limit of 2 %.
