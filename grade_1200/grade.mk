@@ -33,6 +33,7 @@ G1200_MAKE = $(MAKE) --no-print-directory RTL_LIST=$(ECO1_SOURCE)/rtl/files.f FU
 # Sources
 # ----------------------------------------------------------------------------
 $(G1200_DESIGN): $(ECO1_SOURCE)/design.json $(G1200)/design.py
+	@mkdir -p $(dir $@)
 	@python3 $(G1200)/design.py --source $(ECO1_SOURCE)/design.json --sdc $(G1200_SDC) --output $@
 	@echo "g1200: $@ written"
 
