@@ -13,6 +13,20 @@ charoite_cic,setup_slack_ns,0.032502
 charoite_cic,synth_cells,59106
 charoite_cic,timed_endpoints,73494
 charoite_cic,wire_length_um,487576
+charoite_cic_1200,bench_cycles,441595
+charoite_cic_1200,bench_pair_drain_cycles,27618
+charoite_cic_1200,cell_area_um2,11514.2
+charoite_cic_1200,core_area_um2,35530.4
+charoite_cic_1200,die_area_um2,36474.3
+charoite_cic_1200,excepted_endpoints,0
+charoite_cic_1200,exceptions,1
+charoite_cic_1200,hold_slack_ns,0.007659
+charoite_cic_1200,period_ns,0.833
+charoite_cic_1200,power_mw,51.426
+charoite_cic_1200,setup_slack_ns,0.045305
+charoite_cic_1200,synth_cells,65153
+charoite_cic_1200,timed_endpoints,73504
+charoite_cic_1200,wire_length_um,531452
 charoite_cic_eco1,bench_cycles,441595
 charoite_cic_eco1,bench_pair_drain_cycles,27618
 charoite_cic_eco1,cell_area_um2,10879.4
