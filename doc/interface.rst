@@ -147,8 +147,29 @@ input is driven by a BUFx2_ASAP7_75t_L and every output is loaded with 10 fF.
      - 1.0 ns
      - 1.0 ns
 
-In the ``scan_shift`` mode both clocks run at 10 ns, and the scan ports and
-``scan_en`` leave the chip 3.0 ns on each side. The chip must deliver
+The 1,200 MHz grade (release 1.2) runs ``core_clk`` at 833 ps and
+``axi_clk`` at 1,666 ps, and keeps each budget's share of its clock's
+period, as the table below gives.
+
+.. list-table:: Port budgets of the 1,200 MHz grade in the func mode
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``in_*``, ``out_*``, ``core_rst_n``
+     - core_clk
+     - 334 ps
+     - 375 ps
+   * - ``s_axi_*``, ``strobe_*``, ``axi_rst_n``
+     - axi_clk
+     - 833 ps
+     - 833 ps
+
+In the ``scan_shift`` mode both clocks run at 10 ns in either grade, and the
+scan ports and ``scan_en`` leave the chip 3.0 ns on each side. The chip must deliver
 ``core_clk`` and ``axi_clk`` within 20 ps of each other at every corner.
 
 3 Streams
