@@ -124,11 +124,13 @@ g1200-paths:
 g1200-early: g1200-place
 	@$(G1200_MAKE) early
 
-# Lock of the grade's configuration, then the flow through placement, the
-# floorplan check and the early sign-off, as CI runs them
+# Lock and design description of the grade's configuration, then the flow
+# through placement, the floorplan check and the early sign-off, as CI runs
+# them. The design check goes with the lock, since a checkout without the
+# locked files has nothing for the lock check to judge.
 g1200-ci: g1200-source
 	@start=$$(date +%s); \
-	$(SIGNOFF) run $(G1200_CONFIG) --only lock -j $(THREADS) --out $(G1200_BUILD)/signoff/lock && \
+	$(SIGNOFF) run $(G1200_CONFIG) --only lock,design -j $(THREADS) --out $(G1200_BUILD)/signoff/lock && \
 	$(MAKE) --no-print-directory g1200-place && \
 	$(G1200_MAKE) check-floorplan early; status=$$?; \
 	echo "g1200-ci: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
