@@ -22,9 +22,24 @@ specification and its limits are ``signoff/charoite_cic_1200.limits.toml``.
 Releases 1.0 and 1.1 stay as they were. Their RTL, testbench, model,
 constraints and layout results are unchanged: after the settings file
 learned to read a grade's settings, ``make final`` and ``make eco1-layout``
-rebuilt their final DEFs with the SHA-256 that the README records.
+rebuilt their final DEFs with the SHA-256 that the README records, in the
+working build and again in the clean checkout of the run below
+(``a7e51119...0e575f8d`` and ``25c0cae0...6954ff4a``).
 
-VERDICT
+The release is signed off. ``make g1200-signoff`` on a clean checkout of
+commit ``19ede77`` (run ``g1200-signoff``, 4,717 s at four threads) rebuilt
+release 1.0 with its final DEF unchanged (SHA-256 ``a7e51119...0e575f8d``),
+built the grade with the final DEF of the working build (``5138056c...
+a696f5dc``), passed the project's own checks and ended its whole sign-off
+run with the first line below, with the frozen check judged and passing
+and the record check within 2 % of the recorded figures. The release run
+``signoff run signoff/charoite_cic_1200.toml --release`` on the same layout
+in the working checkout compared the lock and ended with the second.
+
+.. code-block:: text
+
+   SIGNOFF PASS charoite_cic_1200: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS charoite_cic_1200: 31 passed; not applicable: antenna, levels, faults
 
 2 Contents
 ==========

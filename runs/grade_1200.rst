@@ -348,6 +348,22 @@ windows, as for the earlier releases, and found no marker beyond the 14
 rules that stock blocks break. Mutants caught 27 of 30 and 19 of 20, with
 release 1.0's survivors 16, 17, 28 and 107, which ``tb/README.rst`` argues.
 
+``make g1200-signoff`` then ran on a clean checkout of commit ``19ede77``
+with an empty build folder (run ``g1200-signoff``, 4,717 s at four
+threads, beside a CI run for part of it). It rebuilt release 1.0 with its
+final DEF unchanged (``a7e51119...0e575f8d``) and the grade with the final
+DEF of ``g1200-a1`` (``5138056c...a696f5dc``), passed the own checks of
+section 6, and ended its sign-off run as below, with the record check
+comparing its figures to the rows written by ``g1200-record``. The release
+run on the same layout in the working checkout (run ``g1200-release``)
+compared the lock.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS charoite_cic_1200: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS charoite_cic_1200: 31 passed; not applicable: antenna, levels, faults
+
 8 Power and IR drop
 ===================
 

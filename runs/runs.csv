@@ -20,3 +20,5 @@ eco1-signoff,release 1.0 and ECO 1 patch,GDS signed off,32.5,0.0,7.4,0,0,21005,,
 eco1-record2,release 1.0 and ECO 1 patch,GDS signed off,32.5,0.0,7.4,0,0,21005,,,0,66867,0.0,eco1.rst
 g1200-a1,release 1.1 RTL at 833 ps,GDS,38.3,0.0,7.4,0,0,21640,205.8,,0,72859,0.7,grade_1200.rst
 g1200-record,release 1.1 RTL at 833 ps,GDS signed off,45.3,0.0,7.7,0,0,21640,,,0,72859,0.7,grade_1200.rst
+g1200-signoff,release 1.1 RTL at 833 ps,GDS signed off,45.3,0.0,7.7,0,0,21640,,,0,72859,0.7,grade_1200.rst
+g1200-release,release 1.1 RTL at 833 ps,GDS signed off,45.3,0.0,7.7,0,0,21640,,,0,72859,0.7,grade_1200.rst
