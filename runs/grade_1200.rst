@@ -49,7 +49,7 @@ timed with ideal clocks and the later stages with the built tree.
      - Cells
      - LVT
      - SLVT
-   * - synthesis (gatesyn's estimate)
+   * - synthesis (its own estimate)
      - +2
      -
      - 65,160
