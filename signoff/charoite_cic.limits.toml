@@ -57,6 +57,14 @@ output_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# The AXI reset is timed on axi_clk like the slave's inputs
+[[timing.port]]
+name = "axi_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "in_*"
 modes = ["func"]

@@ -61,6 +61,14 @@ output_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# The AXI reset is timed on axi_clk like the slave's inputs
+[[timing.port]]
+name = "axi_rst_n"
+modes = ["func"]
+input_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
