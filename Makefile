@@ -95,6 +95,7 @@ include tools/checks.mk
 include handoff.mk
 include eco/eco1_saturation_flag/eco.mk
 include grade_1200/grade.mk
+include lp_base/base.mk
 
 # ----------------------------------------------------------------------------
 # Targets
