@@ -287,3 +287,98 @@ arithmetic, scan shift and the drain time) are not listed.
      - low
      - The insertion target is 291 ps.
      - ``make g1200-checks`` (clock check with 291 ps).
+
+5 Cases of the low-power base
+=============================
+
+The base's section of the specification was read against the requirements
+and the base's limits alone, and each case below was worked through. The
+section was then changed as the fix column gives. Cases that held (a core
+reset with the gates closed or the resampler busy, scan shift and capture
+through the gates, the first SRAM access after a gated interval, a read
+after a write across one, an AXI write of the kernel or the cell IDs while
+the datapath is gated, gate hold at FF, the power arithmetic, the spare grid
+and the outline and port limits) are not listed.
+
+.. list-table:: Cases of the low-power base
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - The section said that the tree builder balances every gated branch.
+       An SRAM gate with its one sink balanced to the registers would clock
+       the macro with them, and the lead of at least 30 ps at FF would fall
+       to about 0 ps.
+     - medium
+     - The SRAM branches are kept from the tree builder and built from
+       their taps after the tree, with the order of their cells given, and
+       only the resampler's gate is balanced with the registers.
+     - The project's clock check (SRAM lead at FF) on the routed layout.
+   * - LP-2
+     - A spare group on the grid can fall on the sites of the ring's read
+       registers, the tone window or the MAC lanes' registers. A fixed
+       group there either overlaps a site or pushes a scripted register
+       more than 1 um off it.
+     - medium
+     - The scripted registers are fixed before the groups are placed, and a
+       group that meets one moves to the nearest free rows.
+     - The project's site check after routing and the placement check of
+       the sign-off run.
+   * - LP-3
+     - The base's sign-off limits hold none of the base's own targets
+       (clock skew, insertion, SRAM lead, register sites, spare grid, port
+       trace), so a miss would not reach the sign-off report.
+     - medium
+     - None in the limits, which are the specification's and locked. The
+       project's own scripts hold these targets and fail on a miss, and the
+       section now says so.
+     - ``make lp-checks`` (clock, site, floorplan and trace checks).
+   * - LP-4
+     - A register behind the datapath gate fed from another one behind it,
+       which took a new value in every idle cycle in release 1.1, would
+       take a late configuration write one edge later, and the trace
+       compare would not be known to reach it.
+     - medium
+     - No register behind the gate takes a value in idle cycles that a
+       later phase reads. The configuration registers stay on the free
+       clock, and the section says so.
+     - The port-trace comparison over every testbench run, the
+       reconfiguration run among them.
+   * - LP-5
+     - The section said that the macro sees no edge during reset. A
+       request registered in the cycle before reset is taken at the first
+       reset edge, so an assertion written from the sentence would fire on
+       a correct design.
+     - low
+     - The sentence now gives the first reset edge and what follows it.
+     - The mid-symbol and core reset runs of the testbench and the unit
+       testbench of the SRAM wrapper.
+   * - LP-6
+     - The place of the SRAM gate between tap and pin was given two ways,
+       which moves the enable's budget at SS by about 80 ps, and the
+       budget left out the uncertainty and the derates.
+     - low
+     - The order of the cells and the budget with both are now given.
+     - The clock-gating checks of the whole sign-off run at SS.
+   * - LP-7
+     - "About 22 mW are expected" could be read as the saving.
+     - low
+     - The saving (19.9 mW) and the expected power (22.2 mW) are given
+       apart, with the tree's share and how it was split.
+     - The power check of the whole sign-off run.
+   * - LP-8
+     - The combinational share was given as 8 % of 42.01 mW for 3.15 mW.
+     - low
+     - 7 %, with the shares adding to 99 % after rounding.
+     - None needed.
+   * - LP-9
+     - Two table cells joined facts with semicolons, and "parts" stood as
+       a verb.
+     - low
+     - Rewritten as sentences, with "splits".
+     - None needed.

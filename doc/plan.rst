@@ -853,3 +853,362 @@ on VSS. At 1.2 GHz the views' part grows with the clock and the added part
 is 1.8 and 1.2 mW, so the analysis carries about 35 mW in the SRAMs and
 about 52 mW in all, and the drop is expected to grow in proportion to about
 0.8 %, against the limit of 2 %.
+
+13 The low-power base
+=====================
+
+Release 1.3 is release 1.1's function implemented anew at 1.0 GHz in the
+slot and pins of release 1.0, with the power on the workload cut by a third.
+Its RTL is release 1.1's patched copy, as ``make eco1-source`` writes it,
+with the base's own patch (``lp_base/rtl.patch``), which make applies to a
+copy under ``build/lp/source``. Release 1.0's RTL is unchanged. The layout
+is new, so it becomes the base from which later fixes start, and it carries
+spare cells for metal-only changes. The base has its own layout settings
+(``lp_base/settings.tcl``, read over the 1.0 settings) and its own sign-off
+configuration (``signoff/charoite_cic_lp.toml``).
+
+13.1 Targets
+------------
+
+Every target of release 1.0 holds, from the clocks, corners, port budgets
+and scan shift to the SLVT share, the static IR drop with the SRAM figures of
+section 5, the routing layers, the drain time of a pair, the macro area and
+the die area. The base adds the targets below.
+
+.. list-table:: Targets of the base
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Power on the workload at TT
+     - 28.0 mW at most, from the same workload run and window as release
+       1.1's 42.0 mW
+   * - Slot
+     - Release 1.0's outline, pins and pin order. The abstract may differ
+       from release 1.0's only in its obstructions.
+   * - Port behaviour
+     - every testbench run gives the same port trace, cycle for cycle, on
+       the base's RTL as on release 1.1's
+   * - Scripted datapath registers
+     - within 1 um of their sites after routing
+   * - Spare cells
+     - groups over the standard-cell area at the pitch of section 13.7
+
+13.2 Power of release 1.1
+-------------------------
+
+The sign-off run of release 1.1 (``eco1-signoff``) gives 42.0 mW on the
+workload at TT. The table below splits it as the sign-off command does. The
+macro group holds the SRAMs' own power from their views and the figures of
+section 5, which the analysis adds to every SRAM (10.0 mW in all) and which
+no measure can recover. All SRAM figures are estimates, since the SRAM
+views are typical-only.
+
+.. list-table:: Release 1.1 power by group
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Group
+     - mW
+     - Share
+   * - SRAMs, from their views
+     - 19.76
+     - 47 %
+   * - SRAMs, figures of section 5
+     - 10.00
+     - 24 %
+   * - Sequential cells
+     - 6.09
+     - 14 %
+   * - Combinational cells
+     - 3.15
+     - 7 %
+   * - Clock tree
+     - 3.01
+     - 7 %
+   * - Total (leakage 0.93 mW of it)
+     - 42.01
+     - 99 % after rounding
+
+The view of each SRAM charges 1.345 pJ on every rising and every falling
+edge of its clock pin, whatever ``ce_in`` holds, so each macro draws 2.69 mW
+at 1.0 GHz even when idle. Its other pins and its leakage add little. The
+duty is the share of workload cycles in which ``ce_in`` is high, read from
+the activity of the same run.
+
+.. list-table:: Release 1.1 power by SRAM
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - SRAM
+     - Duty
+     - Clock mW
+     - Other mW
+     - Added mW
+     - Total mW
+   * - ``u_ring_bank0`` to ``3``
+     - 1.52 to 1.53 %
+     - 2.69
+     - 0.13
+     - 1.5
+     - 4.32 each
+   * - ``u_tone_ant0``, ``u_tone_ant1``
+     - 2.13 %
+     - 2.69
+     - 0.13
+     - 1.5
+     - 4.32 each
+   * - ``u_delay_profile``
+     - 33.4 %
+     - 2.69
+     - 0.15
+     - 1.0
+     - 3.84
+
+Registers carry their unit in their names, so the sequential power splits
+by unit directly. A register is free-running when its clock pin toggles
+in every cycle. Gates and buffers between registers carry no unit name and
+are assigned to units in the record of the base's runs.
+
+.. list-table:: Release 1.1 register power by unit
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Free-running
+     - mW
+     - Gated
+     - mW
+   * - resampler
+     - 1,781
+     - 2.26
+     - 3,456
+     - 0.01
+   * - estimator
+     - 340
+     - 0.40
+     - 3,074
+     - 1.85
+   * - registers and sequencer
+     - 331
+     - 0.40
+     - 142
+     - 0.09
+   * - stream, ring and canceller
+     - 505
+     - 0.58
+     - 1,527
+     - 0.03
+   * - CRS generator
+     - 111
+     - 0.13
+     - 800
+     - 0.00
+   * - SRAM wrappers
+     - 75
+     - 0.09
+     - 2,048
+     - 0.25
+
+The resampler's item pipeline, twiddle lookup, tone window and lanes run
+from the free clock through the whole cycle of a pair, while the resampler
+is busy for 15.6 % of the workload's cycles.
+
+13.3 Measures
+-------------
+
+The table gives each measure with its saving as expected from the figures of
+section 13.2. The base takes the first two.
+
+.. list-table:: Power measures
+   :header-rows: 1
+   :widths: 30 42 14 14
+
+   * - Measure
+     - Basis
+     - Saving
+     - Taken
+   * - SRAM clocks gated by their requests, beside each macro
+     - 2.69 mW a macro times the share of idle cycles
+     - 17.6 mW
+     - yes
+   * - Resampler datapath gated while the resampler is idle
+     - 2.26 mW of registers and their share of the tree, idle 84.4 %
+     - 2.2 mW
+     - yes
+   * - Input isolation of idle logic
+     - the resampler's gated registers already hold its datapath inputs,
+       and the combinational group is 3.15 mW in all
+     - under 0.3 mW
+     - no
+   * - Gating the estimator's free registers
+     - 340 registers, 0.40 mW
+     - 0.3 mW
+     - no
+   * - Threshold recovery on paths with slack
+     - leakage is 0.93 mW, mostly LVT logic on the critical classes
+     - under 0.3 mW
+     - no
+
+The two measures taken are expected to save about 19.9 mW (17.65 mW at the
+SRAMs and 1.91 mW at the resampler's registers, with 0.32 mW of the tree,
+taken as the resampler's share of the 3.01 mW by register count). The base
+is then expected to draw about 22.2 mW, against the target of 28.0 mW, with
+the 10.0 mW that the analysis adds to the SRAMs included. Most of the saving rests on the SRAM views' clock energy. A
+compiled SRAM draws far less with its enable low, so on silicon the saving
+from the SRAM gates would be smaller, and the figures here hold only for the
+views that sign-off uses.
+
+13.4 Clock gates
+----------------
+
+Each SRAM wrapper clocks its macro through its own gate
+(``u_gate_macro``), whose enable is the registered request
+``macro_enable``. That is the ``ce_in`` that the macro samples at the next
+edge, so the macro sees a rising edge exactly in the cycles in which it
+samples a request. ``macro_enable``, ``busy``, ``resample_start`` and
+``resample_done`` are registers on the free clock. Between requests the
+macro keeps its array and its read data,
+which the wrapper's read register has taken in the cycle after the read, so
+the first access after a gated interval and a read after a write across one
+behave as in release 1.1. A request registered before a core reset is taken at the first reset
+edge, as in release 1.1. That edge clears ``macro_enable``, so the macro
+sees no further edge until a request is registered after the reset.
+
+The resampler clocks its item pipeline, twiddle lookup, tone window and
+lanes through ``u_gate_datapath``, enabled by ``busy | reset``. The
+sequencer's ``resample_start`` sets ``busy`` one cycle before the three
+setup cycles, so the gate is open before the first item enters. No cycle is
+added to the schedule. The last sum leaves before ``resample_done`` clears
+``busy``, so no item is in flight when the gate closes. The registers
+behind the gate carry items alone. None of them takes a value in idle
+cycles that a later phase reads, so a gated interval changes no result. Reset opens the gate, so the lanes' valid registers
+clear in mid-phase as in release 1.1. The configuration registers that
+follow the cell IDs and the offsets stay on the free clock and settle while
+the resampler is idle. The pending and active kernel copies are not behind
+the datapath gate, and kernel writes and copies keep their own gates,
+so an AXI write of the kernel or the cell IDs while the datapath is gated
+is taken as in release 1.1.
+
+Every gate is an ICG cell behind ``cic_clock_gate`` with its test enable on
+``scan_en``. In scan shift every gated clock runs, and capture uses the
+functional enables, which come from scanned registers.
+
+13.5 Costs
+----------
+
+The gates' enables are one register (``macro_enable``) and one OR gate
+(``busy | reset``) from their gates. From its tap on the register tree, an
+SRAM's clock passes a buffer beside the tap, the long wire, a buffer beside
+the macro, the gate and the macro's pin, in that order. The tree builder
+does not see these branches. They are built after the tree and keep the
+lead of release 1.0, measured against the mean arrival of the ``core_clk``
+registers. Each SRAM clock now passes its gate, about 30 ps at SS, so the
+tap is taken that much earlier on the tree (110 ps in place of 80 ps for
+the two buffers and the gate). The wrapper's ``ICGx1`` would drive the
+macro's 25 fF clock pin with a slew of about 300 ps at SS, so the layout
+sizes each SRAM gate to ``ICGx4``. An SRAM gate's enable leaves a register
+about 80 ps after the gate's clock at SS, so its budget is the period less
+that lead, the 30 ps uncertainty, the derates and the gate's setup, about
+800 ps for a path of one register and a wire. At FF the enable is launched
+after the gate's clock, so the lead adds hold margin. The resampler's gate
+is a clock gate like the estimator's, and the tree builder balances the
+registers behind it with the rest.
+
+The measures add 8 ICG cells. The spare cells of section 13.7 add about 400
+cells and under 0.5 % of the standard-cell area. The static IR drop follows
+the power, which falls by about a third, so the drop of release 1.1 (0.46 %
+on VDD and 0.65 % on VSS) is expected to fall, against the limit of 2 %.
+
+13.6 Clock targets
+------------------
+
+The project's clock check measures skew and insertion at every register's
+clock pin, behind gates too, and the SRAM lead at each macro's clock pin,
+after its gate, against the mean arrival of the ``core_clk`` registers. The
+tree builder balances the registers behind the resampler's gate with the
+rest, and the SRAM branches are built from their taps as section 13.5
+gives, so the limits of release 1.0 still serve and are kept. They are the
+project's own checks, and the sign-off limits do not hold them.
+
+.. list-table:: Clock targets of the base
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Figure
+     - Limit
+     - Derivation
+   * - register skew, each clock, at SS
+     - 40 ps
+     - 4 % of the period, registers behind gates included
+   * - latest register arrival at SS
+     - 350 ps
+     - 35 % of the period, registers behind gates included
+   * - SRAM clock lead at FF, at least
+     - 30 ps
+     - hold at the SRAM pins, measured after the SRAM's gate
+
+13.7 Spare cells
+----------------
+
+Spare cells are placed in groups on a grid over the core. The pitch follows
+from the unit regions of section 8. The narrowest zones (the tone SRAM
+zones and the stream zone) are 18 to 19 um wide, and the widest (the
+resampler's) is 68 um. With a pitch of 36 um in x and y, every zone of 36 um
+or more holds a column of groups of its own, a narrower zone shares the
+nearest column with its neighbour, and no point of the standard-cell area
+is more than about 36 um of wire from a group. Three rows of groups cover
+the core's height. A group whose grid point falls in an SRAM's keep-out or
+on a scripted register's site moves to the nearest free rows, since the
+scripted registers are fixed before the groups are placed.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``
+     - 2
+     - inversion, a mux select
+   * - ``BUFx2``
+     - 1
+     - repeater, delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating, enables, resets
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - complex gates
+   * - ``XOR2x1``
+     - 1
+     - parity, inversion by control
+   * - ``AO22x1``
+     - 1
+     - 2:1 multiplexer with an inverter, since the library has no mux cell
+   * - ``DFFHQNx1``
+     - 2
+     - registers, without scan
+   * - ``TIELOx1``
+     - 1
+     - holds the group's inputs low
+
+Every input of a spare cell is tied low through its group's tie cell and
+every output is left open. The cells are fixed and marked don't-touch, so
+repair, resizing and buffering leave them, and they are placed after the
+scan chains are stitched, so no chain takes them. A spare flip-flop has no
+reset pin. An ECO that uses one connects its clock pin to the nearest leaf
+net of the tree of the domain that it joins, in place of the tie, and
+builds a synchronous reset into its D input with a spare NOR2 or AOI21, as
+the RTL's registers reset. It stays outside the scan chains, and the ECO
+records the lost coverage.
+
+13.8 Port behaviour
+-------------------
+
+The gates must not change what the ports show. A script of the project
+runs every testbench run on the base's RTL and on release 1.1's, records
+every port of the block at every rising edge of ``core_clk`` and compares
+the two records cycle for cycle.
