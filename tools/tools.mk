@@ -23,6 +23,11 @@ export FLOW_HOOKS
 GRADE_SETTINGS ?=
 export GRADE_SETTINGS
 
+# Compile-and-run command of the project's own RTL simulations, which add
+# their file list and plusargs
+SIMULATOR_COMMAND = $(SIMULATOR) sim --threads 4 --seed 1
+export SIMULATOR_COMMAND
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
