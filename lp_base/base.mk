@@ -25,7 +25,7 @@ LP_MAKE = $(MAKE) --no-print-directory RTL_LIST=$(LP_SOURCE)/rtl/files.f GRADE_S
     SIGNOFF_CONFIG=$(LP_CONFIG) SIGNOFF_DIR=$(LP_BUILD)/signoff/full CHECK_DIR=$(LP_BUILD)/checks
 
 .PHONY: lp-source lp-synth lp-place lp-final lp-picture lp-handoff lp-views lp-checks lp-lef-check lp-trace \
-        lp-paths lp-early lp-function lp-ci lp-signoff
+        lp-paths lp-early lp-function lp-ci lp-signoff lp-trace-broken lp-gate-tests
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -121,6 +121,7 @@ lp-checks: lp-handoff lp-source
 	    || status=1; \
 	$(MAKE) --no-print-directory lp-lef-check || status=1; \
 	$(MAKE) --no-print-directory lp-trace || status=1; \
+	$(MAKE) --no-print-directory lp-trace-broken lp-gate-tests || status=1; \
 	exit $$status
 
 # Worst paths of the final layout on a sign-off run's parasitics
@@ -162,3 +163,25 @@ lp-signoff: final lp-checks
 	    > $(LP_BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -45 $(LP_BUILD)/signoff_full.log; \
 	echo "lp-signoff: exit $$status"; exit $$status
+
+# ----------------------------------------------------------------------------
+# Port traces and clock gate tests
+# ----------------------------------------------------------------------------
+# Every testbench run on release 1.1's RTL and on the base's, compared cycle
+# for cycle at the ports. A copy of the base's RTL with one output changed
+# while it is not valid must be refused.
+lp-trace: lp-source
+	@python3 $(LP)/trace/compare.py $(ECO1_SOURCE) $(LP_SOURCE) $(LP_BUILD)/trace/compare
+
+lp-trace-broken: lp-source
+	@mkdir -p $(LP_BUILD)/trace
+	@python3 $(LP)/trace/compare.py $(ECO1_SOURCE) $(LP_SOURCE) $(LP_BUILD)/trace/broken --break rtl \
+	    > $(LP_BUILD)/trace/broken.log 2>&1; status=$$?; \
+	grep -m 3 -E 'FAIL' $(LP_BUILD)/trace/broken.log; \
+	if [ $$status -eq 1 ] && grep -q 'first difference' $(LP_BUILD)/trace/broken.log; then \
+	    echo "lp-trace: changed trace refused"; else echo "lp-trace: changed trace not caught"; exit 1; fi
+
+# Unit testbench of the gated SRAM wrapper and the gate checks in every
+# testbench run, with their broken copies
+lp-gate-tests: lp-source
+	@$(LP)/tests/run.sh $(LP_SOURCE) $(LP_BUILD)/gate_tests
