@@ -22,3 +22,5 @@ g1200-a1,release 1.1 RTL at 833 ps,GDS,38.3,0.0,7.4,0,0,21640,205.8,,0,72859,0.7
 g1200-record,release 1.1 RTL at 833 ps,GDS signed off,45.3,0.0,7.7,0,0,21640,,,0,72859,0.7,grade_1200.rst
 g1200-signoff,release 1.1 RTL at 833 ps,GDS signed off,45.3,0.0,7.7,0,0,21640,,,0,72859,0.7,grade_1200.rst
 g1200-release,release 1.1 RTL at 833 ps,GDS signed off,45.3,0.0,7.7,0,0,21640,,,0,72859,0.7,grade_1200.rst
+lock-ports-1.0,release 1.0 layout with the AXI reset entry,timing group,32.5,0.0,7.4,,,,,,,66502,0.0,lock_ports.rst
+lock-ports-1.2,release 1.2 layout with the AXI reset entry,timing group,45.3,0.0,7.7,,,,,,,72859,0.7,lock_ports.rst
