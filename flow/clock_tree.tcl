@@ -15,12 +15,27 @@ set_wire_rc -clock -layer $clock_wire_layer
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The builder would put the SRAMs on a tree of their own, clocked well
-# before the registers. They are hung on the register tree afterwards.
+# before the registers. They are hung on the register tree afterwards. An
+# SRAM whose clock passes its own gate is hung there by the gate's clock
+# pin, and the gate is moved beside the SRAM's pin.
 set srams {}
+set sram_loads {}
+set sram_gates {}
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} continue
     lappend srams $inst
-    [$inst findITerm clk] disconnect
+    set load [$inst findITerm clk]
+    set driver [[$load getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+        if {[info exists clock_sram_gate_cell]} {
+            $gate swapMaster [[ord::get_db] findMaster $clock_sram_gate_cell]
+        }
+        dict set sram_gates [$inst getName] $gate
+        set load [$gate findITerm CLK]
+    }
+    dict set sram_loads [$inst getName] $load
+    $load disconnect
 }
 
 # ----------------------------------------------------------------------------
@@ -101,9 +116,18 @@ foreach inst $srams {
     }
     if {![llength $best]} { error "no tap for [$inst getName]" }
     lassign $best distance net x y
-    [$inst findITerm clk] connect $net
+    set load [dict get $sram_loads [$inst getName]]
+    $load connect $net
     set side [expr {[$inst getOrient] eq "MY" ? 2.0 : -2.0}]
-    set near [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$inst getName]/clk] \
+    set load_pin [get_pins [$inst getName]/clk]
+    if {[dict exists $sram_gates [$inst getName]]} {
+        set gate [dict get $sram_gates [$inst getName]]
+        $gate setLocation [dbu [expr {$pin_x + $side}]] [dbu $pin_y]
+        $gate setPlacementStatus PLACED
+        set load_pin [get_pins [$gate getName]/CLK]
+        set side [expr {2.0 * $side}]
+    }
+    set near [insert_buffer -buffer_cell $clock_buffer -load_pins $load_pin \
         -location [list [expr {$pin_x + $side}] $pin_y] -buffer_name sram_clock_pin_$index -net_name sram_clock_pin_$index]
     set far [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [get_full_name $near]/A] \
         -location [list $x [expr {$y + 0.54}]] -buffer_name sram_clock_tap_$index -net_name sram_clock_tap_$index]
@@ -126,7 +150,7 @@ for {set round 0} {$round < 8} {incr round} {
     foreach {inst buffer} $taps {
         set lead [sram_lead $inst func_ff]
         if {$lead > $clock_sram_lead_ff + $clock_sram_spread} {
-            set pin_buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+            set pin_buffer [[[[dict get $sram_loads [$inst getName]] getNet] getFirstOutput] getInst]
             set location [centre_of [$pin_buffer getBBox]]
             insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$pin_buffer getName]/A] \
                 -location $location -buffer_name sram_clock_delay_$delays -net_name sram_clock_delay_$delays

@@ -13,6 +13,11 @@ set_global_routing_layer_adjustment $routing_layers $place_layer_adjustment
 set_layer_rc -layer M8 -resistance $grid_m8_resistance
 set_layer_rc -layer M9 -resistance $grid_m9_resistance
 
+# A layout that carries spare cells names their script in its settings.
+if {[info exists spare_cell_script]} {
+    source $spare_cell_script
+}
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------

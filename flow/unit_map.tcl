@@ -3,6 +3,8 @@
 # Placement picture with the cells coloured by unit
 # ============================================================================
 # Run by openroad: DEF and PICTURE name the input and the PNG to write.
+# SPARES, a pattern of instance names, adds the spare cells in white, and
+# LABELS names a table of each cell's unit.
 
 source flow/settings.tcl
 foreach lef $lef_files { read_lef $lef }
@@ -20,6 +22,16 @@ set unit_colours {
     u_estimator 5 u_resampler 6 u_crs_gen 7 u_regs 8 u_sequencer 8
     u_stream_in 9 u_ring 9 u_canceller 9 u_stream_out 9
     u_ring_bank 10 u_tone_ant 10 u_delay_profile 10
+}
+
+# Spare cells take a colour of their own, added only when asked for, so the
+# picture of a layout without spares stays as it was.
+set spares [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : ""}]
+if {$spares ne ""} {
+    lappend palette 255 255 255
+    puts "legend: estimator red, resampler blue, CRS generator yellow, registers and sequencer green,\
+          stream, ring and canceller cyan, SRAM wrappers magenta, bit-slice registers orange,\
+          SRAM macros and other cells grey, spare cells ($spares) white"
 }
 
 set die [$block getDieArea]
@@ -93,12 +105,40 @@ for {set round 0} {$round < 12 && [llength $open]} {incr round} {
     set open $still
 }
 
+# Unit of each cell, when LABELS names a table to write
+if {[info exists ::env(LABELS)]} {
+    set unit_names {5 estimator 6 resampler 7 crs_generator 8 registers 9 stream_ring_canceller 10 sram_wrappers}
+    set handle [open $::env(LABELS) w]
+    puts $handle "instance\tunit"
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock]} {
+            set unit sram_macros
+        } elseif {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+            continue
+        } elseif {$spares ne "" && [string match $spares $name]} {
+            set unit spare_cells
+        } elseif {[dict exists $label $name]} {
+            set unit [dict get $unit_names [dict get $label $name]]
+        } else {
+            set unit unassigned
+        }
+        puts $handle "$name\t$unit"
+    }
+    close $handle
+}
+
 # Fill, decap and taps are left out, so a finished layout shows its logic.
 set mix {}
+set spare_cells {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { paint [$inst getBBox] 2; continue }
     if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} continue
     set name [$inst getName]
+    if {$spares ne "" && [string match $spares $name]} {
+        lappend spare_cells $inst
+        continue
+    }
     if {[dict exists $fixed $name]} {
         set colour 3
     } elseif {[dict exists $label $name]} {
@@ -112,13 +152,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spares go on top, so no neighbour's edge pixel hides a group.
+foreach inst $spare_cells {
+    paint [$inst getBBox] 11
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+        dict incr mix 11,$flavour
+    }
+}
+if {$spares ne ""} { puts "spare cells drawn: [llength $spare_cells]" }
+
 # Threshold mix by unit, when MIX names a table to write
 if {[info exists ::env(MIX)]} {
     set handle [open $::env(MIX) w]
     puts $handle [format "%-22s %7s %7s %7s %7s %6s %6s" unit cells L R SL "L %" "SL %"]
     set totals {L 0 R 0 SL 0}
-    foreach {colour unit} {5 estimator 6 resampler 7 crs_generator 8 registers 9 stream_ring_canceller
-                           10 sram_wrappers 3 bitslice_registers 4 clock_and_port_buffers} {
+    set units {5 estimator 6 resampler 7 crs_generator 8 registers 9 stream_ring_canceller
+               10 sram_wrappers 3 bitslice_registers 4 clock_and_port_buffers}
+    if {$spares ne ""} { lappend units 11 spare_cells }
+    foreach {colour unit} $units {
         set row {}
         foreach flavour {L R SL} {
             set count [expr {[dict exists $mix $colour,$flavour] ? [dict get $mix $colour,$flavour] : 0}]

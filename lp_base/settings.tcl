@@ -10,11 +10,13 @@
 # Placed at the start of repair, after the chains are stitched, so that no
 # chain takes a spare flip-flop. Group centres lie on a grid of pitch x by
 # pitch y over the core; a group whose centre falls in a macro keep-out is
-# moved to the nearest free rows.
+# moved to the nearest free rows. Spare flip-flops are clocked from the
+# tree and their other inputs are tied low.
 set spare_cell_script lp_base/spare_cells.tcl
 set spare_pitch_x     36.0
 set spare_pitch_y     36.0
 set spare_tie_cell    TIELOx1_ASAP7_75t_L
+set spare_clock       core_clk
 set spare_group {
     INVx2_ASAP7_75t_L    2
     BUFx2_ASAP7_75t_L    1
