@@ -27,7 +27,8 @@ G1200_MAKE = $(MAKE) --no-print-directory RTL_LIST=$(ECO1_SOURCE)/rtl/files.f FU
     SIGNOFF_CONFIG=$(G1200_CONFIG) SIGNOFF_DIR=$(G1200_BUILD)/signoff/full CHECK_DIR=$(G1200_BUILD)/checks
 
 .PHONY: g1200-source g1200-synth g1200-place g1200-final g1200-picture g1200-handoff g1200-views g1200-checks \
-        g1200-lef-check g1200-paths g1200-early g1200-ci g1200-signoff
+        g1200-lef-check g1200-paths g1200-early g1200-ci g1200-signoff \
+        g1200-lock
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -134,6 +135,11 @@ g1200-ci: g1200-source
 	$(MAKE) --no-print-directory g1200-place && \
 	$(G1200_MAKE) check-floorplan early; status=$$?; \
 	echo "g1200-ci: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# Lock and design description of the grade's configuration alone, which CI
+# runs; the grade's flow through placement is g1200-ci, outside CI.
+g1200-lock: g1200-source
+	@$(SIGNOFF) run $(G1200_CONFIG) --only lock,design -j $(THREADS) --out $(G1200_BUILD)/signoff/lock
 
 # Release 1.0's final DEF is the start of the frozen check, so it is built
 # too. Then the grade, its views and own checks, and the whole sign-off run.

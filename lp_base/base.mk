@@ -25,7 +25,7 @@ LP_MAKE = $(MAKE) --no-print-directory RTL_LIST=$(LP_SOURCE)/rtl/files.f GRADE_S
     SIGNOFF_CONFIG=$(LP_CONFIG) SIGNOFF_DIR=$(LP_BUILD)/signoff/full CHECK_DIR=$(LP_BUILD)/checks
 
 .PHONY: lp-source lp-synth lp-place lp-final lp-picture lp-handoff lp-views lp-checks lp-lef-check lp-trace \
-        lp-paths lp-early lp-function lp-ci lp-signoff lp-trace-broken lp-gate-tests
+        lp-paths lp-early lp-function lp-ci lp-signoff lp-trace-broken lp-gate-tests lp-spares lp-power
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -187,3 +187,31 @@ lp-trace-broken: lp-source
 # testbench run, with their broken copies
 lp-gate-tests: lp-source
 	@$(LP)/tests/run.sh $(LP_SOURCE) $(LP_BUILD)/gate_tests
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+# Spare cells of the final layout with their leakage, from the whole
+# sign-off run's power table
+LP_POWER_RUN   ?= $(LP_BUILD)/signoff/full
+ECO1_POWER_RUN ?= $(ECO1_BUILD)/signoff/full
+
+lp-spares:
+	@python3 $(LP)/spare_list.py $(LP_FINAL)/$(DESIGN).def $(LP_POWER_RUN)/power/instances.tsv \
+	    runs/lp_spare_cells.tsv
+
+# Workload power by unit and SRAM of release 1.1 and of the base, each from
+# its whole sign-off run, with the units of its final layout
+define lp_power_table
+	@test -f $(2)/report.json || { echo "lp-power: no sign-off run in $(2)"; exit 1; }
+	@DEF=$(1) PICTURE=$(LP_BUILD)/power_$(3).png LABELS=$(LP_BUILD)/labels_$(3).tsv SPARES='spare_*' \
+	    $(VIEWER) -no_init -exit flow/unit_map.tcl > $(LP_BUILD)/labels_$(3).log 2>&1 \
+	    || { tail -20 $(LP_BUILD)/labels_$(3).log; exit 1; }
+	@python3 $(LP)/power_split.py --run $(2) --labels $(LP_BUILD)/labels_$(3).tsv \
+	    --added fakeram_256x128=1.5 fakeram7_64x256=1.0 --output runs/lp_power_$(3).rpt > /dev/null
+	@echo "lp-power: runs/lp_power_$(3).rpt"
+endef
+
+lp-power:
+	$(call lp_power_table,$(ECO1_FINAL)/$(DESIGN).def,$(ECO1_POWER_RUN),1.1)
+	$(call lp_power_table,$(LP_FINAL)/$(DESIGN).def,$(LP_POWER_RUN),base)
