@@ -126,14 +126,15 @@ lp-checks: lp-handoff lp-source
 	$(MAKE) --no-print-directory lp-trace-broken lp-gate-tests || status=1; \
 	exit $$status
 
-# Worst paths of the final layout on a sign-off run's parasitics
+# Worst paths of the final layout on a sign-off run's parasitics, with the
+# enable of every clock gate that the base adds
 LP_SPEF_DIR ?= $(LP_BUILD)/signoff/full/parasitics
 
 lp-paths:
 	@mkdir -p $(LP_BUILD)/worst
 	@for corner in SS FF; do \
 	    DEF=$(LP_FINAL)/$(DESIGN).def SPEF=$(LP_SPEF_DIR)/$$corner.spef CORNER=$$corner \
-	    $(VIEWER) -no_init -exit scripts/worst_paths.tcl > $(LP_BUILD)/worst/$$corner.log 2>&1 \
+	    ENDPOINTS=$(LP)/gate_enable_ends.txt $(VIEWER) -no_init -exit scripts/worst_paths.tcl > $(LP_BUILD)/worst/$$corner.log 2>&1 \
 	        || { grep -E '^FAIL' $(LP_BUILD)/worst/$$corner.log; exit 1; }; \
 	    echo "worst paths at $$corner: $(LP_BUILD)/worst/$$corner.log"; \
 	done

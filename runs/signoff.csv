@@ -41,3 +41,17 @@ charoite_cic_eco1,setup_slack_ns,0.032503
 charoite_cic_eco1,synth_cells,59259
 charoite_cic_eco1,timed_endpoints,73504
 charoite_cic_eco1,wire_length_um,492183
+charoite_cic_lp,bench_cycles,441595
+charoite_cic_lp,bench_pair_drain_cycles,27618
+charoite_cic_lp,cell_area_um2,10996.1
+charoite_cic_lp,core_area_um2,35530.4
+charoite_cic_lp,die_area_um2,36474.3
+charoite_cic_lp,excepted_endpoints,0
+charoite_cic_lp,exceptions,1
+charoite_cic_lp,hold_slack_ns,0.00907
+charoite_cic_lp,period_ns,1
+charoite_cic_lp,power_mw,22.5874
+charoite_cic_lp,setup_slack_ns,0.041508
+charoite_cic_lp,synth_cells,59803
+charoite_cic_lp,timed_endpoints,73528
+charoite_cic_lp,wire_length_um,498127
