@@ -24,3 +24,6 @@ g1200-signoff,release 1.1 RTL at 833 ps,GDS signed off,45.3,0.0,7.7,0,0,21640,,,
 g1200-release,release 1.1 RTL at 833 ps,GDS signed off,45.3,0.0,7.7,0,0,21640,,,0,72859,0.7,grade_1200.rst
 lock-ports-1.0,release 1.0 layout with the AXI reset entry,timing group,32.5,0.0,7.4,,,,,,,66502,0.0,lock_ports.rst
 lock-ports-1.2,release 1.2 layout with the AXI reset entry,timing group,45.3,0.0,7.7,,,,,,,72859,0.7,lock_ports.rst
+lp-trial,release 1.1 RTL with the base's gates,global route,21.1,0.0,10.6,0,,20722,245.3,,0,,0.0,lp_base.rst
+lp-a1,release 1.1 RTL with the base's gates,GDS,33.4,0.0,10.4,0,0,20735,263.0,,0,68020,0.0,lp_base.rst
+lp-record,release 1.1 RTL with the base's gates,GDS signed off,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,lp_base.rst
