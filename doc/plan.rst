@@ -966,50 +966,65 @@ the activity of the same run.
      - 1.0
      - 3.84
 
-Registers carry their unit in their names, so the sequential power splits
-by unit directly. A register is free-running when its clock pin toggles
-in every cycle. Gates and buffers between registers carry no unit name and
-are assigned to units in the record of the base's runs.
+The logic splits by unit as the unit map of the layout assigns its cells.
+Registers carry their unit in their names, and each gate between them takes
+the unit of most of its neighbours. Clock tree buffers are counted apart.
+The table comes from ``lp_base/power_split.py`` on the same run.
 
-.. list-table:: Release 1.1 register power by unit
+.. list-table:: Release 1.1 logic power by unit
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 36 16 16 16 16
 
    * - Unit
-     - Free-running
-     - mW
-     - Gated
-     - mW
-   * - resampler
-     - 1,781
-     - 2.26
-     - 3,456
-     - 0.01
+     - Cells
+     - Internal mW
+     - Switching mW
+     - Total mW
    * - estimator
-     - 340
-     - 0.40
-     - 3,074
-     - 1.85
-   * - registers and sequencer
-     - 331
-     - 0.40
-     - 142
-     - 0.09
+     - 20,960
+     - 2.82
+     - 1.36
+     - 4.19
+   * - resampler
+     - 26,138
+     - 2.50
+     - 0.60
+     - 3.11
+   * - clock tree
+     - 548
+     - 1.10
+     - 1.89
+     - 2.99
    * - stream, ring and canceller
-     - 505
-     - 0.58
-     - 1,527
-     - 0.03
-   * - CRS generator
-     - 111
-     - 0.13
-     - 800
+     - 10,068
+     - 0.71
+     - 0.08
+     - 0.79
+   * - registers and sequencer
+     - 2,570
+     - 0.48
      - 0.00
+     - 0.49
    * - SRAM wrappers
-     - 75
-     - 0.09
-     - 2,048
+     - 2,525
      - 0.25
+     - 0.15
+     - 0.40
+   * - CRS generator
+     - 3,227
+     - 0.13
+     - 0.00
+     - 0.13
+   * - not assigned
+     - 831
+     - 0.01
+     - 0.14
+     - 0.16
+
+A register is free-running when its clock pin toggles in every cycle. The
+resampler holds 1,781 free-running registers (2.26 mW) and 3,456 gated ones
+(0.01 mW). The estimator's datapath is already gated (3,074 registers, 1.85
+mW at a duty of 27.8 %), and 340 of its registers run free (0.40 mW).
 
 The resampler's item pipeline, twiddle lookup, tone window and lanes run
 from the free clock through the whole cycle of a pair, while the resampler
@@ -1109,7 +1124,7 @@ tap is taken that much earlier on the tree (110 ps in place of 80 ps for
 the two buffers and the gate). The wrapper's ``ICGx1`` would drive the
 macro's 25 fF clock pin with a slew of about 300 ps at SS, so the layout
 sizes each SRAM gate to ``ICGx4``. An SRAM gate's enable leaves a register
-about 80 ps after the gate's clock at SS, so its budget is the period less
+90 to 140 ps after the gate's clock at SS, so its budget is the period less
 that lead, the 30 ps uncertainty, the derates and the gate's setup, about
 800 ps for a path of one register and a wire. At FF the enable is launched
 after the gate's clock, so the lead adds hold margin. The resampler's gate
@@ -1157,8 +1172,9 @@ from the unit regions of section 8. The narrowest zones (the tone SRAM
 zones and the stream zone) are 18 to 19 um wide, and the widest (the
 resampler's) is 68 um. With a pitch of 36 um in x and y, every zone of 36 um
 or more holds a column of groups of its own, a narrower zone shares the
-nearest column with its neighbour, and no point of the standard-cell area
-is more than about 36 um of wire from a group. Three rows of groups cover
+nearest column with its neighbour, and no point inside the grid is more
+than 36 um of wire from a group. Where a group must stand beside an SRAM's
+keep-out, the farthest point can reach about 42 um. Three rows of groups cover
 the core's height. A group whose grid point falls in an SRAM's keep-out or
 on a scripted register's site moves to the nearest free rows, since the
 scripted registers are fixed before the groups are placed.
