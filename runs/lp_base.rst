@@ -142,6 +142,16 @@ The figures below come from it.
          power_mw: 22.587 (at most 28)
    figures: power_mw=22.587 setup_slack_ns=0.041508 hold_slack_ns=0.00907
 
+``make lp-signoff`` on a clean checkout of commit ``07477b0`` (run
+``lp-signoff``, 3,952 s at four threads) rebuilt release 1.0's final DEF
+unchanged and the base's with the same SHA-256 as here, passed the
+project's own checks and ended with ``SIGNOFF PASS charoite_cic_lp: 30
+passed; not applicable: lock, antenna, levels, faults``, the record check
+within 2 % of the recorded figures. The release
+run ``signoff run signoff/charoite_cic_lp.toml --release`` on the same
+layout in the working checkout (run ``lp-release``, started at
+``12b9a73``) compared the lock and ended with ``SIGNOFF PASS charoite_cic_lp: 31 passed; not applicable: antenna, levels, faults``.
+
 The project's own checks (``make lp-checks``) passed on the same layout:
 floorplan on the routed database before fill, clocks, sites (0 of 1,744
 registers off their sites), views (0.01 ps less safe at most) and the

@@ -27,3 +27,5 @@ lock-ports-1.2,release 1.2 layout with the AXI reset entry,timing group,45.3,0.0
 lp-trial,release 1.1 RTL with the base's gates,global route,21.1,0.0,10.6,0,,20722,245.3,,0,,0.0,lp_base.rst
 lp-a1,release 1.1 RTL with the base's gates,GDS,33.4,0.0,10.4,0,0,20735,263.0,,0,68020,0.0,lp_base.rst
 lp-record,release 1.1 RTL with the base's gates,GDS signed off,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,lp_base.rst
+lp-signoff,release 1.1 RTL with the base's gates,GDS signed off,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,lp_base.rst
+lp-release,release 1.1 RTL with the base's gates,GDS signed off,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,lp_base.rst
