@@ -152,6 +152,12 @@ run ``signoff run signoff/charoite_cic_lp.toml --release`` on the same
 layout in the working checkout (run ``lp-release``, started at
 ``12b9a73``) compared the lock and ended with ``SIGNOFF PASS charoite_cic_lp: 31 passed; not applicable: antenna, levels, faults``.
 
+Mutants were drawn on the base's RTL by ``make lp-function`` (run
+``lp-function``, 90 % of all and 95 % of control mutants caught). The four
+survivors (16, 17, 28 and 107) lie in the estimator, the canceller and the
+sequencer, are the same as release 1.0's argued ones, and none lies in the
+base's gates. The gates' broken copies of the clock gate tests are refused.
+
 The project's own checks (``make lp-checks``) passed on the same layout:
 floorplan on the routed database before fill, clocks, sites (0 of 1,744
 registers off their sites), views (0.01 ps less safe at most) and the
