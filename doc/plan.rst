@@ -1129,7 +1129,10 @@ that lead, the 30 ps uncertainty, the derates and the gate's setup, about
 800 ps for a path of one register and a wire. At FF the enable is launched
 after the gate's clock, so the lead adds hold margin. The resampler's gate
 is a clock gate like the estimator's, and the tree builder balances the
-registers behind it with the rest.
+registers behind it with the rest. The gates need no constraint of their
+own, since the ICG cell's Liberty view gives the timer its clock-gating
+checks, so the base takes release 1.0's ``func`` and ``scan_shift``
+constraints unchanged.
 
 The measures add 8 ICG cells. The spare cells of section 13.7 add about 400
 cells and under 0.5 % of the standard-cell area. The static IR drop follows
