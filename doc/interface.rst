@@ -264,7 +264,7 @@ SLVERR and changes nothing; such a read returns 0.
      - 0
      - [0] commit_pending, [1] framed, [2] slot_strobe_missed (w1c),
        [3] tag_error (w1c), [4] cancel_saturated (w1c, release 1.1),
-       [12:8] slot number
+       [5] pair_done (w1c, release 1.4), [12:8] slot number
    * - 0x400 to 0x4FC
      - KERNEL
      - rw
@@ -303,6 +303,68 @@ A STATUS write with bit 4 set clears the flag, and a write with bit 4 clear
 leaves it. Where a clip and a clearing write take effect in the same
 ``core_clk`` cycle, the flag stays set, as bits 2 and 3 do. The core reset
 clears the flag. The AXI reset alone leaves it unchanged.
+
+4.2 Pair-done flag
+------------------
+
+STATUS bit 5, ``pair_done``, is new in release 1.4. Releases 1.0 to 1.3 read
+it as 0.
+
+A cancelled pair is a pair whose two halves were both stored and cancelled:
+its first half started with a cell enabled and framing established, and its
+second half was the next symbol. A symbol belongs to one pair at most, the
+earlier one. The flag is set when the last bin (bin 611) of a cancelled
+pair's second half leaves on ``out_data``, that is, on the ``core_clk`` edge
+that completes its transfer with ``out_valid`` and ``out_ready`` high. Bins
+of pairs that pass unchanged never set it: pairs with no cell enabled, pairs
+before framing, and pairs with a dropped symbol. Where either half of a pair
+is dropped (section 3.1), or the symbol after a first half is not its
+second half, the pair is not cancelled, every symbol of it that is kept
+leaves unchanged, and the flag is not set for that pair. The first half of
+a cancelled pair does not set it.
+
+The flag is set at the first ``core_clk`` edge after the edge that completes
+that transfer, a latency of exactly one ``core_clk`` cycle. The core takes
+the STATUS value of a read at the fourth ``core_clk`` edge after the edge
+that completes the read's address handshake (``s_axi_arvalid`` and
+``s_axi_arready`` high), or later while the slave serves an earlier
+transaction, and sees a flag set at the third. A STATUS read whose address
+handshake completes on or after the edge of that transfer therefore always
+returns the flag set, unless a clearing write or a core reset came between.
+A read whose handshake completes earlier may return it set or clear. A pair
+does not set the flag before its last bin is accepted, however long
+``out_ready`` holds that bin.
+
+A STATUS write with bit 5 set clears the flag, and a write with bit 5 clear
+leaves it. A write takes effect in one ``core_clk`` cycle, as for bits 2 to
+4, and where a set and a clearing write take effect in the same cycle, the
+flag stays set. The core reset clears the flag and has priority over a set
+in the same cycle, also in the middle of a pair, and a pair whose
+cancellation or output a core reset cuts short does not set it. The AXI
+reset alone leaves it unchanged, and a pair that ends during an AXI reset
+still sets it.
+
+Firmware that wants the saturation flag of one pair clears bits 4 and 5
+together, waits for bit 5, and then reads bit 4 from the same STATUS read.
+Every write-back of a pair comes before its last bin leaves, so bit 4 then
+covers that pair, provided two conditions hold:
+
+* The clear took effect before the pair's first write-back. A clear issued
+  while a pair is being cancelled or drained gives that pair's bit 5 with
+  only part of its clips, so firmware that starts at an arbitrary time
+  discards the first bit 5 after its clear and clears again.
+* No write-back of the next pair came before the read. The next pair's
+  cancellation can start only after its second half is stored and its
+  responses are computed, so this holds unless ``out_ready`` holds the
+  output back for about as long as the next pair's input and estimation.
+
+Firmware waits for bit 5 only while pairs are cancelled, since pairs with no
+cell enabled or before framing never set it.
+
+The flip-flops of the flag and of the logic that tracks a pair to the output
+are not in a scan chain. In the ``scan_shift`` mode they take whatever their
+inputs carry while the chains shift, so after scan the flag is unknown and
+can be set without a cancelled pair until a core reset clears them all.
 
 5 Resets
 ========

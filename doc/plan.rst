@@ -1231,3 +1231,236 @@ The gates must not change what the ports show. A script of the project
 runs every testbench run on the base's RTL and on release 1.1's, records
 every port of the block at every rising edge of ``core_clk`` and compares
 the two records cycle for cycle.
+
+14 ECO 2: pair-done flag
+========================
+
+Release 1.4 adds STATUS bit 5, ``pair_done``, of section 4.2 of the
+interface specification, as a metal-only ECO of the low-power base (release
+1.3, layout ``lp-a1``). The flag marks the end of each cancelled pair at the
+output, so that firmware can read the saturation flag of one pair. The
+base's RTL and scripts stay as they are, so that make still rebuilds release
+1.3. The change is a patch in ``eco/eco2_pair_done/`` over the base's
+patched copy, which make applies to a copy under ``build/eco2/source``.
+Release 1.0's synthesis script, which the base also uses, turns the copy
+into the ECO's reference netlist. No cell of the base is added, removed,
+moved or resized. The logic is built from the base's spare cells (section
+13.7), connected in metal.
+
+14.1 Change
+-----------
+
+The patch adds five registers of six flip-flops and changes one register.
+Every new register resets synchronously with the core reset, which has
+priority over every other input.
+
+.. list-table:: Registers of the change
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - Register
+     - Change
+     - Reset
+     - Function
+   * - ``u_sequencer.done_slot[1:0]``
+     - new
+     - 3
+     - ring slot of a cancelled second half from the end of its
+       cancellation to the start of its drain; 3 when there is none
+   * - ``u_sequencer.done_drain``
+     - new
+     - 0
+     - set when that slot's drain starts, cleared when ``drain_busy`` is
+       low
+   * - ``u_stream_out.pair_tail``
+     - new
+     - 0
+     - set when that drain has ended, cleared when the half's last bin
+       leaves
+   * - ``u_stream_out.pair_sent``
+     - new
+     - none
+     - one-cycle pulse after the transfer of that last bin; its input is
+       low during a core reset, since ``out_valid`` is
+   * - ``u_regs.pair_done``
+     - new
+     - 0
+     - STATUS bit 5; the core reset wins over a set, and a set wins over a
+       clearing write
+   * - ``u_regs.core_data[5]``
+     - changed
+     - 0
+     - read data bit 5, now with STATUS bit 5
+
+14.2 Set path
+-------------
+
+A pair is cancelled when both halves are stored and the canceller has
+written back the second half, which releases that half's ring slot to the
+drain (``release_second`` in the sequencer). Only the core reset discards a
+released slot, so every released slot drains. The drain starts a slot
+(``drain_start``) in a cycle in which it is idle and the slot is whole and
+released, and ``drain_busy`` then stays high until the edge that grants the
+slot's last word (word 305). A drain start depends on neither
+``out_ready`` nor room in the drain's buffer, so between two drains
+``drain_busy`` is low for exactly one cycle when the next slot is ready.
+
+The drain takes the three ring slots in arrival order, so the second half
+does not always drain next: the symbol before the pair's first half and the
+first half itself may still wait under back pressure. ``done_slot``
+therefore keeps the released slot from the edge of ``release_second``, and
+the drain start whose slot equals it is the second half's. That slot's
+drain can start one edge later at the earliest. Slot 3 is never used, so
+``done_slot = 3`` means that none is waiting. The next pair starts only after this
+pair's cancellation has ended, and its second half goes into the first
+half's slot or a later one. It is written behind the reads of that slot's
+previous symbol, so it is complete only after those reads end, and by then
+this pair's second half has started its drain: in the cycle after the first
+half's last grant, or earlier. The next pair's cancellation ends thousands
+of cycles after its second half is complete, so one register is enough.
+
+``done_drain`` then holds until ``drain_busy`` is low, one cycle after the
+grant of the half's last word, and ``pair_tail`` is set at the next edge.
+At that grant at most three earlier words of the half wait in the drain's
+buffer, and the output register holds bin 603 or later of the half. The
+last word's data returns three cycles after its grant, so bin 611 reaches
+the output register after ``pair_tail`` is set. From then until bin 611
+leaves, the output register (``u_stream_out.out_bin``) holds bins 603 to
+611 of that half. Of these only bin 611 has bits 5, 1 and 0 set, and the
+nearest lower bin with those bits is 575, so ``pair_tail`` finds the last
+bin from those three bits, ``out_valid`` and ``out_ready``.
+
+.. list-table:: Latency of the flag
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - ``core_clk`` edge
+   * - transfer of the last bin (``out_valid`` and ``out_ready`` high)
+     - k
+   * - ``pair_sent`` high
+     - from k to k + 1
+   * - ``pair_done`` set
+     - k + 1
+   * - STATUS taken for a read whose address handshake completes at edge
+       k, at the earliest
+     - k + 4, with the value set at k + 3
+
+Pairs that pass unchanged never reach ``release_second``, and neither does
+a pair with a dropped symbol: a tag error in either half aborts the pair
+before its cancellation starts, and the half that is kept drains unchanged.
+
+14.3 Netlist patch
+------------------
+
+The ECO script takes the routed base that ``make lp-final`` builds, and
+checks that its final DEF has release 1.3's SHA-256. ``patch.py`` then
+connects spare cells in place of their ties. It finds each base net that
+the new logic reads by its function, with random vectors over the base's
+registers, ports and SRAM outputs, and takes the nearest of the equal nets,
+preferring nets whose wires keep to the layers of section 14.4. Before any
+layout step it compares the patched netlist with the reference netlist on
+every register's next state over 1,024 random vectors. The comparison
+catches wrong connections early. The sign-off run's equivalence check
+proves the final netlist. The counts below are those of
+``build/eco2/patch/patch.rpt``.
+
+.. list-table:: Spare cells used by group
+   :header-rows: 1
+   :widths: 12 26 10 52
+
+   * - Group
+     - Place (um)
+     - Cells
+     - Logic
+   * - 23
+     - 206.6 to 209.6, 90.7
+     - 10
+     - drain-start compare, ``done_slot[0]``, the ``out_ready`` gate, the
+       buffer on ``drain_slot[1]``
+   * - 24, 25
+     - 243.8 to 257.4, 90.7
+     - 13
+     - ``release_second``, ``done_slot[1]``, ``done_drain``
+   * - 14, 15
+     - 206.6 to 224.6, 54.8
+     - 10
+     - bin 611 decode, ``pair_tail``, ``pair_sent``
+   * - 12
+     - 125.5 to 128.5, 54.8
+     - 4
+     - ``pair_done`` with its clear and reset
+   * - 2
+     - 89.5 to 92.5, 18.9
+     - 2
+     - STATUS decode and read data bit 5
+
+The 39 cells are 6 flip-flops, 7 inverters, 1 buffer, 6 NAND2, 6 NOR2, 4
+AOI21, 3 OAI21, 2 XOR2 and 4 AO22. The buffer isolates ``drain_slot[1]``,
+which lies on the drain-start path, from the wire to group 24. One net is
+cut: the D input of ``u_regs.core_data[5]`` moves from its old read cone to
+the new AO22, and the old cone drives that gate. The patch taps 21 more
+base nets, adds 39 nets and takes inputs off the tie cells of 7 groups, so
+68 nets change their connections. Every spare flip-flop keeps its clock
+from a leaf of the ungated ``core_clk`` tree, so the tree is unchanged. No
+cell of the base loses its load.
+
+14.4 Masks
+----------
+
+The fix may change M1 to M5 and V1 to V4. The ``[frozen]`` layers list
+holds V5 and every layer above, and ``base_layers`` holds every cell, fill
+and tie in its place, so the front-end layers and V0 stay as they are. M8,
+M9 and their vias must not change. ``mask_diff.py`` compares the GDS of
+releases 1.3 and 1.4 layer by layer and fails on a differing layer outside
+that list. The kit's LEF carries no antenna rules, so no antenna repair is
+needed or possible.
+
+14.5 Method
+-----------
+
+The base flow fills with filler and decap cells only and draws no metal
+fill, and no cell moves, so no fill changes. The routing session reads the
+base's final DEF (the database file is not read), makes the patch, and
+turns every other signal net into a special net whose wires become special
+shapes, so that the router sees them as fixed and cannot move them. Only
+the patched nets are routed, by global and detailed routing on M2 to M5.
+One tapped net, ``u_regs.request_value[5]``, runs on M6 in the base. It
+keeps its wires, and its new load is routed as a branch to its nearest old
+load pin. ``splice.py`` then writes the final DEF as the base's DEF with the
+entries of the patched nets replaced or added, the branch added to its net,
+and checks that every other entry, the components, pins and rows are
+unchanged. The final netlist, database and GDS are made from that DEF.
+
+14.6 Targets
+------------
+
+.. list-table:: ECO targets
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Figure
+     - Target
+     - Derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - the logic is built from spare cells in place
+   * - ``nets_rerouted``
+     - 68 at most
+     - 21 tapped nets, 1 cut net, 39 new nets and the tie nets of 7 groups
+   * - changed masks
+     - M1 to M5, V1 to V4
+     - every other layer as in release 1.3
+
+Every bar of the base holds, from ``signoff/charoite_cic_lp.limits.toml``:
+setup and hold in both modes at SS and FF on every new path with the
+spares' own drive, the slew, capacitance and fanout limits, power on the
+workload within 28.0 mW, and the rest. The ECO's record in
+``runs/eco2.rst`` gives the slack of every new path.
+
+The six new flip-flops have no scan and stay outside the chains, which are
+unchanged. Scan can neither set nor observe them, and the scan capture of
+``u_regs.core_data[5]`` reads the flag, whose value under scan is unknown,
+so a pattern generator must treat that capture as unknown. After scan shift
+the flag is unknown until a core reset, as the interface specification
+states.
