@@ -382,3 +382,176 @@ and the outline and port limits) are not listed.
      - low
      - Rewritten as sentences, with "splits".
      - None needed.
+
+6 Cases of ECO 2
+================
+
+The specification's section on ECO 2 was read against the requirements and
+the interface specification's register section alone, and each case below
+was worked through. The register section and the ECO's section were then
+changed as the fix column gives. Cases that held (the core reset during a
+pair's input, cancellation, drain or held last bin, the AXI reset in the
+middle of a pair, either half dropped, a symbol after a first half that is
+not its second half, a commit between pairs that disables both cells, a
+long hold of the last bin, the bin 611 decode, the one-cycle latency and
+the read timing, and the one slot register for pairs that are not adjacent)
+are not listed.
+
+.. list-table:: Cases of ECO 2
+   :header-rows: 1
+   :widths: 7 31 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO2-1
+     - Adjacent pairs under back pressure. If a drain started only at its
+       first grant, the next pair's cancellation could end before the second
+       half's drain starts, overwrite the slot register, and lose the flag.
+     - high
+     - The section now defines the drain start as the choice of the slot,
+       which needs neither ``out_ready`` nor buffer room and comes in the
+       cycle after the previous slot's last grant, and shows that the next
+       pair's second half is complete only after that.
+     - The ``pair_done`` bench run (held bins, 4,000 and 5,000 cycles of
+       back pressure) and the set-path assertion run over every bench run.
+   * - ECO2-2
+     - If ``drain_busy`` stayed high from one drain into the next, the tail
+       register would arm on the first half's end and fire on its bin 611.
+     - high
+     - The section now states that ``drain_busy`` is low for exactly one
+       cycle between two drains and that the drain-start register arms at
+       the next edge.
+     - The set-path assertion run (every pulse of ``tail_sent`` on bin 611
+       of a cancelled second half) and the ``pair_done`` bench run.
+   * - ECO2-3
+     - "A core reset clears all of it" against "3 when there is none": a
+       slot register reset to 0 would set the flag at the first slot-0
+       symbol after every reset.
+     - high
+     - The register table gives every reset value, 3 for ``done_slot``, and
+       the priority of the reset.
+     - The equivalence check of the sign-off run against the reference
+       netlist, the four-state run after the core reset, and the bench runs
+       with both cells disabled after a reset.
+   * - ECO2-4
+     - No priority was given between reset, set and a clearing write, nor
+       the length of the clear.
+     - medium
+     - Section 4.2 gives one cycle for a write and the priorities reset,
+       then set, then clear, and the ECO's section gives them by register.
+     - The unit testbench of the flag (set and clear in one cycle, resets)
+       with its broken copy.
+   * - ECO2-5
+     - A clear issued while a pair is in flight gives that pair's bit 5
+       with only part of its clips in bit 4.
+     - medium
+     - Section 4.2 states the condition and tells firmware that starts at
+       an arbitrary time to discard the first bit 5.
+     - The ``pair_done`` bench run (clear and set again, firmware sequence
+       over a clipping pair and a clean one).
+   * - ECO2-6
+     - Under long back pressure the next pair can be written back before
+       this pair's last bin leaves, so bit 4 gathers it too.
+     - medium
+     - Section 4.2 states the condition plainly.
+     - None; the condition is stated, not tested.
+   * - ECO2-7
+     - The section asked only for setup at SS and hold at FF, gave no slack
+       for the ``out_ready`` path or the long wires, and named no repair.
+     - medium
+     - Every bar of the base, both modes and corners, and the ECO's record
+       gives the slack of every new path.
+     - The slack and electrical checks of the sign-off run.
+   * - ECO2-8
+     - The tapped nets are routed again whole, so their old sinks see new
+       wires.
+     - medium
+     - Stated in the section; their paths are timed again at sign-off. The
+       one net with M6 wires keeps them and gains a branch, and the cut
+       net's wires lie on M1 to M3.
+     - The slack check of the sign-off run and the mask comparison.
+   * - ECO2-9
+     - The cell types added to 37 against 39, and the nets to 69 against
+       68.
+     - medium
+     - Counts taken from the patch report: 7 inverters, and 21 tapped
+       nets beside the cut one.
+     - The goals of the sign-off run (``nets_rerouted``).
+   * - ECO2-10
+     - Random vectors were called a proof.
+     - medium
+     - The section calls them a comparison and leaves the proof to the
+       sign-off run's equivalence check.
+     - The equivalence check of the sign-off run.
+   * - ECO2-11
+     - No measure held the masks, and antennas were not addressed.
+     - medium
+     - ``mask_diff.py`` compares the GDS layer by layer; the kit's LEF has
+       no antenna rules.
+     - ``make eco2-masks`` with its refused M7 copy, and the frozen check.
+   * - ECO2-12
+     - Overlapping pair settings (a second half that is also a first half).
+     - medium
+     - Section 4.2 states that a symbol belongs to one pair at most, the
+       earlier one, as the sequencer decides.
+     - None new; the sequencer's rule is release 1.0's, which the ECO does
+       not change.
+   * - ECO2-13
+     - A released slot discarded without a drain would leave the slot
+       register stale.
+     - medium
+     - The section states that only the core reset discards a released
+       slot.
+     - None new; the ring's slot logic is release 1.0's, which the ECO
+       does not change.
+   * - ECO2-14
+     - A release and the drain start of that slot on one edge would miss
+       the compare.
+     - low
+     - The section gives the drain start one edge after the release at the
+       earliest.
+     - The ``pair_done`` bench run, whose pairs drain as soon as they are
+       released.
+   * - ECO2-15
+     - The lower bound of the tail register's set against bin 611's
+       arrival was missing, and the bin range read 603 where a reader
+       counted 602.
+     - low
+     - The section gives the three-cycle read return and the margin below
+       bin 611 (575). The range of 603 holds, since the buffer is full when
+       word 301's first bin waits.
+     - The set-path assertion run.
+   * - ECO2-16
+     - The net that holds the bin number was not named.
+     - low
+     - ``u_stream_out.out_bin``, the output tag register.
+     - None needed.
+   * - ECO2-17
+     - A spare flip-flop on a gated clock branch would lose its set.
+     - low
+     - The section states that all six hang on leaves of the ungated
+       ``core_clk`` tree.
+     - The clock-tree item of the frozen check and the clock check.
+   * - ECO2-18
+     - The read latency was given as three cycles in the text and four in
+       the table.
+     - low
+     - Both now give the fourth edge, with the value set at the third.
+     - The ``pair_done`` bench run, whose strictest read completes its
+       handshake on the transfer edge.
+   * - ECO2-19
+     - After scan shift the flag can be set without a pair, and the capture
+       of read data bit 5 reads a register outside the chains.
+     - low
+     - Section 4.2 and the ECO's section say so.
+     - The scan shift simulation through every chain.
+   * - ECO2-20
+     - Wording: the held last bin, "slot" for two things, a kept symbol
+       that was not a half, a wait without a cancelled pair.
+     - low
+     - Rewritten as "a pair does not set the flag before its last bin is
+       accepted", "ring slot", and a sentence on pairs that never set it.
+     - None needed.
