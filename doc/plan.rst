@@ -1214,15 +1214,17 @@ scripted registers are fixed before the groups are placed.
      - 1
      - holds the group's inputs low
 
-Every input of a spare cell is tied low through its group's tie cell and
-every output is left open. The cells are fixed and marked don't-touch, so
-repair, resizing and buffering leave them, and they are placed after the
-scan chains are stitched, so no chain takes them. A spare flip-flop has no
-reset pin. An ECO that uses one connects its clock pin to the nearest leaf
-net of the tree of the domain that it joins, in place of the tie, and
-builds a synchronous reset into its D input with a spare NOR2 or AOI21, as
-the RTL's registers reset. It stays outside the scan chains, and the ECO
-records the lost coverage.
+A group holds 13 cells and its tie cell. Every input of a spare cell but a
+flip-flop's clock is tied low through its group's tie cell, and every
+output is left open. The spare flip-flops take their clock from leaves of
+the ungated ``core_clk`` tree, which the tree builder places like any
+other sink, since a tied clock pin would leave unclocked registers in the
+timing run. The cells are fixed and marked don't-touch, so repair, resizing
+and buffering leave them, and they are placed after the scan chains are
+stitched, so no chain takes them. A spare flip-flop has no reset pin. An
+ECO that uses one connects only its D input, with a synchronous reset built
+in from spare gates, as the RTL's registers reset. It stays outside the
+scan chains, and the ECO records the lost coverage.
 
 13.8 Port behaviour
 -------------------

@@ -368,7 +368,7 @@ comes from ``make lp-picture``, without fill and taps.
 8 Spare cells
 =============
 
-27 groups of 14 cells and a tie cell stand on the 36 um grid, eight of
+27 groups of 13 cells and a tie cell stand on the 36 um grid, eight of
 them moved beside an SRAM's keep-out by 1.6 to 17 um. The farthest site of
 the core lies 41.4 um of wire from a group, in the resampler's north-east
 corner, where the group of that grid point had to stand east of the second
