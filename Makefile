@@ -198,15 +198,17 @@ model-check:
 	python3 model/cic_model.py tests/cases/*
 	python3 model/check_waveform.py
 
-# The base's flow through placement runs beside release 1.0's, each with
-# its own folders, to keep CI near 20 minutes.
+# The base's flow through placement, then ECO 2's lock, design, bench and
+# unit testbench, run beside release 1.0's flow, each with its own folders,
+# to keep CI near 20 minutes.
 ci:
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory eco1-function
 	$(MAKE) --no-print-directory g1200-lock
 	$(MAKE) --no-print-directory lp-source
-	@$(MAKE) --no-print-directory lp-ci > $(BUILD)/lp_ci.log 2>&1 & base=$$!; \
+	@{ $(MAKE) --no-print-directory lp-ci; first=$$?; $(MAKE) --no-print-directory eco2-ci; \
+	    exit $$(( first | $$? )); } > $(BUILD)/later_ci.log 2>&1 & later=$$!; \
 	$(MAKE) --no-print-directory ci-flow; status=$$?; \
-	wait $$base || status=1; \
-	cat $(BUILD)/lp_ci.log; \
+	wait $$later || status=1; \
+	cat $(BUILD)/later_ci.log; \
 	echo "ci: exit $$status"; exit $$status
