@@ -123,6 +123,13 @@ eco2-layout: $(ECO2_FINAL)/$(DESIGN).v
 	@$(ECO2_MAKE) $(ECO2_FINAL)/$(DESIGN).gds
 	@sha256sum $(LP_FINAL)/$(DESIGN).def $(ECO2_FINAL)/$(DESIGN).def
 
+# Picture of the used spares and the patched nets' wires for the run record
+$(ECO2_BUILD)/region.png: $(ECO2_FINAL)/$(DESIGN).def $(ECO2)/picture.py
+	@python3 $(ECO2)/picture.py --def $< --patch $(ECO2_BUILD)/patch/patch.rpt \
+	    --changed $(ECO2_BUILD)/patch/changed.txt --lef $(filter-out %tech_1x_201209.lef,$(GDS_LEFS)) --png $@
+
+eco2-picture: $(ECO2_BUILD)/region.png
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
@@ -182,10 +189,13 @@ eco2-checks: eco2-handoff eco2-source
 	$(MAKE) --no-print-directory eco2-trace-broken eco2-unit || status=1; \
 	exit $$status
 
-# Unit testbench of a set and a clear in one cycle, with its broken copy
+# Unit testbench of a set and a clear in one cycle, and the set path's
+# assertions over every bench run, each with its broken copy
 eco2-unit: eco2-source
 	@$(ECO2)/unit/run_pair_done.sh
 	@$(ECO2)/unit/run_pair_done.sh --broken
+	@$(ECO2)/unit/run_set_path.sh
+	@$(ECO2)/unit/run_set_path.sh --broken
 
 # Lock, design and bench of the patched copy, as CI runs them, and the unit
 # testbench

@@ -68,3 +68,160 @@ The results on the ECO's slave are listed below.
      - up to edge 5
    * - Broken copy
      - refused, bits 3 and 4 kept and bit 5 cleared at edge 5
+
+3 Set path assertions
+=====================
+
+``set_path_check.sv`` is bound into the top-level testbench of the ECO's
+source copy and watches ``u_stream_out.tail_sent`` and ``u_regs.pair_done``
+in every bench run listed in the copy's ``design.json``. It reads RTL names,
+so it runs on the RTL only. Its checks start once the core reset has been
+sampled at two edges. Edge k below is the edge that completes a transfer on
+the output stream. The checks are listed in the following table.
+
+.. list-table:: Set path checks
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - ``tail_is_last_bin``
+     - ``tail_sent`` is high only at an edge with ``out_valid`` and
+       ``out_ready`` high and ``out_bin`` 611
+   * - ``set_after_tail``
+     - after ``tail_sent`` at edge k with ``core_rst_n`` high, ``pair_done``
+       is set at edge k + 1
+   * - ``rise_after_tail``
+     - ``pair_done`` rises at edge k + 1 only after such a ``tail_sent`` at
+       edge k
+   * - ``clear_after_reset``
+     - ``pair_done`` is clear after the edge that follows an edge sampling
+       ``core_rst_n`` low
+   * - ``known``
+     - ``tail_sent`` and ``pair_done`` are never unknown
+   * - cancelled second halves
+     - ``tail_sent`` is high at the transfer of bin 611 of every cancelled
+       pair's second half, and at no other transfer
+
+The last bins of the cancelled pairs come from the reference model.
+``cancelled_tails.py`` runs every case of the copy through the model, refuses
+a case whose model output differs from its expected file, and writes for
+each case its line count, a checksum of its expected lines and the output
+line of each cancelled pair's last bin. At the first edge the checker matches
+each of the bench's two case sets to a case by line count and checksum. The
+bench counts a transfer at the tick after its edge, so at the edge its output
+count is the line of that transfer. A set that is empty at the start belongs
+to the register run, whose symbols the bench builds itself to pass through,
+so it has no cancelled pair.
+
+``run_set_path.sh`` runs every bench run of ``build/eco2/source/design.json``
+in the simulator, with ``SIMULATOR_COMMAND`` from the make include of the tools, and
+writes into ``build/eco2/set_path``. A run passes when the simulator exits
+with 0 through ``$finish`` within three times the bench's time budget, and
+its log holds ``BENCH PASS`` and the checker's ``PASS``. The script exits
+with 1 if any run fails.
+
+.. code-block:: sh
+
+   eco/eco2_pair_done/unit/run_set_path.sh
+   eco/eco2_pair_done/unit/run_set_path.sh --broken
+
+The second form makes a copy of ``cic_stream_out.v`` whose bin 611 decode
+leaves out ``out_bin[5]``, runs the bench runs in order on it, and passes only
+if the checker refuses one. The workload run refuses it at bin 607 of the
+first pair's second half, which the copy takes for the last bin, while the
+bench itself passes.
+
+The results on the ECO's RTL are listed below. Every last bin of a cancelled
+pair that left carried ``tail_sent``, and every ``tail_sent`` set the flag
+one cycle later. A set while set is one that finds the flag not yet cleared
+by firmware.
+
+.. list-table:: Set path results
+   :header-rows: 1
+   :widths: 28 14 18 14 14 12
+
+   * - Run
+     - Transfers
+     - Cancelled last bins
+     - Sets from clear
+     - Sets while set
+     - Resets of a set flag
+   * - ``+test=workload``
+     - 17,136
+     - 4
+     - 1
+     - 3
+     - 0
+   * - ``+test=stalls +seed=1``
+     - 8,568
+     - 2
+     - 1
+     - 1
+     - 0
+   * - ``+test=core_reset``
+     - 2,134
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``+test=axi_reset``
+     - 8,568
+     - 2
+     - 1
+     - 1
+     - 0
+   * - ``+test=midsymbol_reset``
+     - 9,180
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``+test=registers``
+     - 7,956
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``+test=reconfig``
+     - 10,404
+     - 3
+     - 1
+     - 2
+     - 0
+   * - ``+test=collide``
+     - 1,836
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``+test=cell_ids``
+     - 1,836
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``+test=saturation``
+     - 1,836
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``+test=saturation_flag``
+     - 7,658
+     - 4
+     - 4
+     - 0
+     - 1
+   * - ``+test=pair_done``
+     - 17,135
+     - 7
+     - 6
+     - 1
+     - 2
+
+The twelve runs take 12 s in all. No run transfers a cancelled pair's last
+bin at an edge that samples ``core_rst_n`` low, so the reset exception of
+``set_after_tail`` is not exercised. A fall of the flag without a clearing
+write or a core reset is not checked here, since the clears are left to the
+bench's reads.

@@ -16,7 +16,7 @@ source=build/eco2/source
 
 # Broken copy
 if [ "${1:-}" = "--broken" ]; then
-    out=build/eco2/tests_work/unit_broken
+    out=build/eco2/unit_broken
     mkdir -p "$out"
     sed 's/^\( *\)if (pair_sent)$/\1if (pair_sent \& ~(status_write \& request_value[5]))/' \
         "$source/rtl/cic_regs.v" > "$out/cic_regs.v"
@@ -35,7 +35,7 @@ if [ "${1:-}" = "--broken" ]; then
 fi
 
 regs="${1:-$source/rtl/cic_regs.v}"
-out="${2:-build/eco2/tests_work/unit}"
+out="${2:-build/eco2/unit}"
 [ -n "${SIMULATOR_COMMAND:-}" ] || { echo "pair_done: SIMULATOR_COMMAND is not set"; exit 1; }
 [ -f "$regs" ] || { echo "pair_done: no $regs"; exit 1; }
 [ -f "$source/tests/unit/status_tb.sv" ] || { echo "pair_done: no $source/tests/unit/status_tb.sv"; exit 1; }
