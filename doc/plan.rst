@@ -1377,13 +1377,13 @@ proves the final netlist. The counts below are those of
      - Logic
    * - 23
      - 206.6 to 209.6, 90.7
-     - 10
-     - drain-start compare, ``done_slot[0]``, the ``out_ready`` gate, the
-       buffer on ``drain_slot[1]``
+     - 11
+     - drain-start compare, ``release_second``, ``done_slot[0]``, the
+       ``out_ready`` gate, the buffer on ``drain_slot[1]``
    * - 24, 25
      - 243.8 to 257.4, 90.7
-     - 13
-     - ``release_second``, ``done_slot[1]``, ``done_drain``
+     - 12
+     - both halves written back, ``done_slot[1]``, ``done_drain``
    * - 14, 15
      - 206.6 to 224.6, 54.8
      - 10

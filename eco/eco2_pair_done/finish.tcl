@@ -54,5 +54,12 @@ foreach corner {ss ff} delay {max min} {
     puts $handle "func $corner $delay, every path\n$text"
 }
 close $handle
+foreach corner {ss ff} {
+    with_output_to_variable text [list report_check_types -scene func_$corner -max_slew -max_capacitance \
+        -max_fanout -violators]
+    set handle [open $report_dir/electrical_$corner.rpt w]
+    puts $handle $text
+    close $handle
+}
 write_timing_summary $report_dir/final_summary.rpt
 puts [exec cat $report_dir/final_summary.rpt]

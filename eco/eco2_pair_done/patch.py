@@ -53,7 +53,7 @@ MAPPING = [
     (23, 8, "done_start_n", ["start", "start", "match"]),
     (24, 5, "both_halves", ["t.half_done_n", "t.done_half_n"]),
     (24, 0, "both_halves_n", ["both_halves"]),
-    (24, 6, "release", ["both_halves_n", "t.resample_n"]),
+    (23, 6, "release", ["both_halves_n", "t.resample_n"]),
     (23, 7, "keep", ["start", "match", "release"]),
     (23, 10, "slot0_next_n", ["release", "t.second_slot0_n", "keep", "slot0_n"]),
     (24, 10, "slot1_next_n", ["release", "t.second_slot1_n", "keep", "slot1_n"]),
@@ -152,7 +152,7 @@ def tap_functions(f, base, simulation):
         "drain_slot1_n": (~slot[1] & m, 23),
         "half_done_n": (~f.register("u_canceller.half_done") & m, 24),
         "done_half_n": (~f.register("u_canceller.done_half") & m, 24),
-        "resample_n": (~state & m, 24),
+        "resample_n": (~state & m, 23),
         "second_slot0_n": (~f.register("u_sequencer.second_slot[0]") & m, 23),
         "second_slot1_n": (~f.register("u_sequencer.second_slot[1]") & m, 24),
         "reset_n_centre": (~reset & m, 23),
