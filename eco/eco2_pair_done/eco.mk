@@ -22,7 +22,7 @@ ECO2_ALLOWED  = M1 V1 M2 V2 M3 V3 M4 V4 M5
 ECO2_BASE_SHA = a504d64fc1dd65d98b9ff993dcb9119c6a2780a22776dcb4f6a7ce36f06ba36a
 ECO2_CASES    = workload short reconfig collide cell_ids saturation saturation_flag resume pair_done
 
-.PHONY: eco2-source eco2-synth eco2-patch eco2-layout eco2-picture eco2-handoff eco2-views eco2-checks eco2-masks \
+.PHONY: eco2-source eco2-synth eco2-patch eco2-layout eco2-picture eco2-windows eco2-handoff eco2-views eco2-checks eco2-masks \
         eco2-unit eco2-function eco2-ci eco2-signoff
 
 # Sub-makes that run the base's rules for the GDS, the views and the checks
@@ -129,6 +129,15 @@ $(ECO2_BUILD)/region.png: $(ECO2_FINAL)/$(DESIGN).def $(ECO2)/picture.py
 	    --changed $(ECO2_BUILD)/patch/changed.txt --lef $(filter-out %tech_1x_201209.lef,$(GDS_LEFS)) --png $@
 
 eco2-picture: $(ECO2_BUILD)/region.png
+
+# Rule-deck windows of drc runs that hold the used spares and patched nets;
+# each run as NAME:FOLDER, the drc folder of a sign-off run
+ECO2_DRC_RUNS ?= seed0:$(ECO2_BUILD)/signoff/full/drc
+
+eco2-windows: $(ECO2_FINAL)/$(DESIGN).def
+	@python3 $(ECO2)/windows.py --def $< --patch $(ECO2_BUILD)/patch/patch.rpt \
+	    --changed $(ECO2_BUILD)/patch/changed.txt $(foreach run,$(ECO2_DRC_RUNS),--run $(subst :, ,$(run))) \
+	    --report $(ECO2_BUILD)/windows.rpt
 
 # ----------------------------------------------------------------------------
 # Views
