@@ -41,6 +41,20 @@ charoite_cic_eco1,setup_slack_ns,0.032503
 charoite_cic_eco1,synth_cells,59259
 charoite_cic_eco1,timed_endpoints,73504
 charoite_cic_eco1,wire_length_um,492183
+charoite_cic_eco2,bench_cycles,441595
+charoite_cic_eco2,bench_pair_drain_cycles,27618
+charoite_cic_eco2,cell_area_um2,10996.1
+charoite_cic_eco2,core_area_um2,35530.4
+charoite_cic_eco2,die_area_um2,36474.3
+charoite_cic_eco2,excepted_endpoints,0
+charoite_cic_eco2,exceptions,1
+charoite_cic_eco2,hold_slack_ns,0.00907
+charoite_cic_eco2,period_ns,1
+charoite_cic_eco2,power_mw,22.5892
+charoite_cic_eco2,setup_slack_ns,0.041508
+charoite_cic_eco2,synth_cells,61156
+charoite_cic_eco2,timed_endpoints,73540
+charoite_cic_eco2,wire_length_um,499726
 charoite_cic_lp,bench_cycles,441595
 charoite_cic_lp,bench_pair_drain_cycles,27618
 charoite_cic_lp,cell_area_um2,10996.1
