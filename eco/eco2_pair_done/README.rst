@@ -16,6 +16,32 @@ and ``design.json``) are written to ``build/eco2/source`` by ``make
 eco2-source``, and release 1.3's to ``build/lp/source`` by ``make
 lp-source``.
 
+The layout change is made by the scripts below, in this order, from ``make
+eco2-layout``. Section 14 of the specification gives the method and
+``runs/eco2.rst`` its record.
+
+.. list-table:: Scripts of the layout change
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Script
+     - Step
+   * - ``patch.py``, ``netlist.py``
+     - map the new logic onto spare cells, find each base net that it reads
+       by function, and compare the patched netlist with the reference
+       netlist over random vectors
+   * - ``eco.tcl``
+     - connect the spares on the base's DEF, hold every other net as
+       special wires, route the patched nets on M2 to M5
+   * - ``splice.py``
+     - write the patched nets' entries into the base's DEF and check the
+       rest unchanged
+   * - ``finish.tcl``
+     - final database and netlist, timing of the new paths
+   * - ``lef_order.py``, ``mask_diff.py``, ``windows.py``, ``picture.py``
+     - abstract in release 1.3's pin order, mask comparison, rule-deck
+       windows of the ECO's cells and nets, picture
+
 1 Port trace comparison
 =======================
 
