@@ -29,3 +29,12 @@ lp-a1,release 1.1 RTL with the base's gates,GDS,33.4,0.0,10.4,0,0,20735,263.0,,0
 lp-record,release 1.1 RTL with the base's gates,GDS signed off,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,lp_base.rst
 lp-signoff,release 1.1 RTL with the base's gates,GDS signed off,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,lp_base.rst
 lp-release,release 1.1 RTL with the base's gates,GDS signed off,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,lp_base.rst
+eco2-t1,release 1.3 and ECO 2 patch,ECO routed,-127.6,-135.6,1.9,0,0,20735,263.0,,0,68020,0.0,eco2.rst
+eco2-t2,release 1.3 and ECO 2 patch,ECO routed,33.4,0.0,10.4,0,0,20735,263.0,,0,68020,0.0,eco2.rst
+eco2-t3,release 1.3 and ECO 2 patch,ECO routed,,,,0,0,20735,,,0,68020,0.0,eco2.rst
+eco2-t4,release 1.3 and ECO 2 patch,GDS,33.4,0.0,10.4,0,0,20735,263.0,,0,68020,0.0,eco2.rst
+eco2-first,release 1.3 and ECO 2 patch,GDS judged,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,eco2.rst
+eco2-t5,release 1.3 and ECO 2 patch,GDS,33.4,0.0,10.4,0,0,20735,263.0,,0,68020,0.0,eco2.rst
+eco2-clean1,release 1.3 and ECO 2 patch,GDS judged,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,eco2.rst
+eco2-signoff,release 1.3 and ECO 2 patch,GDS signed off,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,eco2.rst
+eco2-release,release 1.3 and ECO 2 patch,GDS signed off,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,eco2.rst
