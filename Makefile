@@ -97,6 +97,7 @@ include eco/eco1_saturation_flag/eco.mk
 include grade_1200/grade.mk
 include lp_base/base.mk
 include eco/eco2_pair_done/eco.mk
+include compact/compact.mk
 
 # ----------------------------------------------------------------------------
 # Targets
