@@ -555,3 +555,155 @@ are not listed.
      - Rewritten as "a pair does not set the flag before its last bin is
        accepted", "ring slot", and a sentence on pairs that never set it.
      - None needed.
+
+7 Cases of the compact base
+===========================
+
+The specification's section on the compact base was read against the
+requirements and the floorplan sections (8 to 10 and 13.6 to 13.8) alone,
+and each case below was worked through. The reader found the outline's
+arithmetic sound (364 rows of 4 mod 8, the 3:1 die, the zone widths summing
+to the core's width, the area percentages). The section was then changed as
+the fix column gives, and each case was judged on the layout that release
+1.5 signs off (run ``compact-first`` for the sign-off figures, run
+``compact-a1`` for the flow's).
+
+.. list-table:: Cases of the compact base
+   :header-rows: 1
+   :widths: 7 31 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CB-1
+     - The estimator and resampler zones lose 17 % and 14 % of their rows,
+       so the same cells would need a density of about 0.80 and 0.76
+       against the placer's target of 0.70, and spill into the control
+       zone and the south band, stretching the MAC and resampler paths.
+     - high
+     - None needed in the section: the placer spreads the estimator into
+       the rows below the delay-profile SRAM and the control zone, which
+       the zone table now states as the reason for its widths.
+     - Floorplan check: zones hold cells at 69 % (estimator) and 67 %
+       (resampler) against the limit of 85 %. Global route without
+       overflow. Sign-off setup at SS +53.3 ps on the worst path.
+   * - CB-2
+     - The ring channels narrow from 14.0 to 10.0 and 11.0 um, while
+       about 280 to 540 nets leave each channel, and the argument of 13 %
+       cell density counts cells, not wires. Spare groups could move into
+       the channels.
+     - high
+     - The section states the channel contents; the width stays, judged
+       by routing rather than by the cell density.
+     - Global route: of 62 reported gcells over the adjusted capacity (76
+       edges, all within the free tracks), 55 lie at the delay-profile
+       SRAM's pin face, 5 in ring pair A and 2 in ring pair B.
+       Detailed routing: 0 violations. Scripted registers 0 of 1,744 off
+       their sites after routing. Spare check: every group within 9.7 um of
+       its grid point.
+   * - CB-3
+     - The compact core starts at 64.7 % utilization (synthesized cells
+       and SRAMs over the core), against the requirements' starting
+       utilization of 54 %, which set release 1.0's outline.
+     - high
+     - The compact base has its own frozen outline in its settings, and the
+       floorplan check holds it to that. The slot leaves no outline at
+       54 %, which would need a core of about 35,300 um2, so the figure
+       stands as an open item of the project.
+     - Floorplan check on the compact settings (outline and 364 rows as
+       frozen, utilization 72.0 % against the project's limit of 75 %);
+       the open-item row ``compact_start_utilization``.
+   * - CB-4
+     - The band south of the SRAMs falls from 24.08 to 13.28 um, while the
+       ring and resampler buses cross the SRAM zones through it.
+     - medium
+     - None needed: the SRAM views block M1 to M4, so buses cross the
+       SRAMs on M5 to M7 as in release 1.4.
+     - Global route: one of 62 reported gcells lies in the south band,
+       under ring bank 1, within the free tracks. Sign-off setup at SS
+       +53.3 ps.
+   * - CB-5
+     - The spare grid's last column stands 29 um, not 11 um, short of the
+       east edge, so "reach unchanged" is false, and groups whose point
+       falls in an SRAM keep-out move.
+     - medium
+     - Section 15.8 corrected: grid origin stated, the last column at
+       x = 271.08 um, farthest site 43.0 um against 41.4 um in release 1.3.
+     - Spare script's reach (43.0 um at the south-east corner); the spare
+       check (24 groups, 336 cells, each within 9.7 um of its point).
+   * - CB-6
+     - The SRAM lead is measured against the mean of all registers, so a
+       wrapper register early in the skew window keeps less; the tap may
+       reach the clock port without meeting the lead.
+     - medium
+     - The section keeps release 1.3's definition; hold at the SRAM pins
+       is judged by sign-off timing at FF, an estimate on the typical-only
+       SRAM views.
+     - Clock check: least lead 33.2 ps at FF (limit 30), 59.2 to 111.1 ps
+       at SS; sign-off hold at FF +10.4 ps on the worst path.
+   * - CB-7
+     - The output registers are not held near the north pins, so the 450
+       ps output budget could be missed; minimum input delays and the
+       ready signals' budgets are not stated.
+     - medium
+     - None needed in the section: the budgets are those of the
+       constraints (section 9), with the ready signals in the stream
+       groups.
+     - Sign-off at SS: worst output ``out_data[7]`` +226.9 ps,
+       ``in_ready`` +266.0 ps, ``out_ready`` input +86.3 ps; hold at FF
+       on the input stream +15.5 ps.
+   * - CB-8
+     - Hold buffers grew to 273 um2 against the 238 um2 that the section
+       predicted, and the power target had no estimate.
+     - medium
+     - Section 15.4 corrected to the measured figure and its cause.
+     - Sign-off power on the workload (section 15 of the run record):
+       the cells draw 12.57 mW against release 1.4's 12.59 mW.
+   * - CB-9
+     - The chains are stitched after the first global placement, so later
+       moves could need scan hold buffers; the chain lengths did not add up.
+     - low
+     - Section 15.7 corrected: 15 chains of 937 or 938 on ``core_clk`` and
+       one on ``axi_clk``, 14,200 flip-flops.
+     - Scan shift simulation of the final netlist through all 16 chains;
+       sign-off hold in ``scan_shift`` at FF.
+   * - CB-10
+     - The IR scaling used the area ratio 1.2 where the rows see 1.34, and
+       the strap lengths and counts were not derived.
+     - low
+     - Section 15.6 corrected: 42 and 41 M9 straps, row density 1.34,
+       expected drop about 0.33 % and 0.39 %.
+     - Sign-off IR: 0.36 % on VDD and 0.30 % on VSS against 2 %.
+   * - CB-11
+     - The port-trace target compares identical RTL and proves nothing of
+       the layout.
+     - low
+     - None: the target guards any RTL patch of the compact base, and the
+       layout's function is covered by equivalence and gate-level runs.
+     - Port traces of all 12 bench runs equal; sign-off equivalence of
+       the routed netlist to the RTL and its gate-level bench runs.
+   * - CB-12
+     - The drain figure is not derived in the section.
+     - low
+     - None: it is a property of the unchanged RTL, derived in sections 4
+       and 7.
+     - The bench's drain figure against the limit of 32,000 cycles.
+   * - CB-13
+     - The track offsets behind the 4 mod 8 rule and the pin coordinates
+       are not stated.
+     - low
+     - None: pins are snapped to the 48 nm grid with its 12 nm offset by
+       the pin script, as in release 1.0.
+     - Detailed routing 0 violations; the outline check (pin edges and
+       order as in release 1.4).
+   * - CB-14
+     - Small figures do not close: the plan's cell sum, keep-outs crossing
+       zone edges by up to 26 nm, ring bank 3 flush with the core's edge
+       off the site grid.
+     - low
+     - Section 15.3's sum corrected. Macros are placed as in release 1.0,
+       where bank 3 also stood flush off the site grid.
+     - Sign-off placement and routing checks; the floorplan check's
+       keep-outs (0 cells within 1.0 um of an SRAM).

@@ -1466,3 +1466,340 @@ unchanged. Scan can neither set nor observe them, and the scan capture of
 so a pattern generator must treat that capture as unknown. After scan shift
 the flag is unknown until a core reset, as the interface specification
 states.
+
+15 The compact base
+===================
+
+Release 1.5 is release 1.4's function implemented anew at 1.0 GHz in a slot
+15 % smaller than release 1.0's, at the same 3:1 shape and with the same
+edges. Its RTL is release 1.4's patched copy, as ``make eco2-source``
+writes it, so the pair-done flag of section 14 is ordinary RTL and its
+flip-flops are scan flip-flops on the chains. ``make compact-source`` copies
+it to ``build/compact/source``, and any change of the compact base's own
+would be a patch in ``compact/``; none is needed. The layout scripts are
+release 1.0's, read with the compact base's settings
+(``compact/settings.tcl``, over the low-power base's), and the sign-off
+configuration is ``signoff/charoite_cic_compact.toml``.
+
+15.1 Targets
+------------
+
+Every bar of the low-power base holds, from the clocks, corners, port
+budgets and scan shift to the IR drop, the routing layers, the SRAMs at
+full size, the drain time of a pair and the power on the workload. The
+compact base adds the targets below.
+
+.. list-table:: Targets of the compact base
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Die area
+     - 31,000 um2 at most (release 1.0: 36,474.3 um2)
+   * - Shape
+     - 3:1, long edges east-west, within one site row in height and one
+       site in width
+   * - Edges
+     - input stream south, output stream north, AXI, strobes, resets and
+       scan west, as in release 1.4
+   * - Pins
+     - release 1.4's port names and their order along each edge
+   * - Port behaviour
+     - every bench run gives the same port trace in every bit, cycle for
+       cycle, on the compact base's RTL as on release 1.4's
+   * - Power on the workload at TT
+     - 28.0 mW at most
+   * - Spare cells
+     - groups as in section 13.7 on its 36 um grid
+
+15.2 Outline
+------------
+
+The core keeps 1.080 um margins and whole rows. A row count of 4 mod 8 puts
+the core's north edge, and so the SRAM pins flush with it, on the 48 nm M4
+grid (section 8). The largest such count whose 3:1 die stays inside 31,000
+um2 is 364 rows: the core is 98.280 um high and the die 100.440 um. Three
+times that height, 301.320 um, is a whole number of sites, so the die is
+3:1 exactly. The next count of 4 mod 8, 372 rows, would need 31,580 um2.
+
+.. list-table:: Outline of the compact base
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Die (um)
+     - 327.888 x 111.240
+     - 301.320 x 100.440
+   * - Die area (um2)
+     - 36,474.3
+     - 30,264.6
+   * - Core (um)
+     - 325.728 x 109.080
+     - 299.160 x 98.280
+   * - Rows
+     - 404
+     - 364
+   * - Width over height
+     - 2.948
+     - 3.000
+
+The synthesized cells and the SRAMs (19,034.9 um2) take 64.7 % of this
+core at the start. The requirements' starting utilization of 54 % set
+release 1.0's outline, and no 3:1 outline at 54 % fits the slot, since it
+would need a core of about 35,300 um2, so that figure stands as an open item
+of the project. Release 1.0's outline is 2.948:1, since its width was
+rounded to whole sites from a core sized by area. The compact base's outline check holds the
+die to 3:1 within one row and one site, which release 1.4's outline would
+fail.
+
+15.3 Area budget
+----------------
+
+The table below gives release 1.4's routed layout and the budget of the
+compact base, each from its final DEF by ``compact/area_table.py``. The
+standard-cell area of release 1.5 is the plan's estimate first: release
+1.4's cells, the flag's logic now synthesized (about 60 cells), three spare
+groups fewer and about 80 um2 fewer repair buffers on shorter wires. The
+measured figures of the chosen layout are in the run record.
+
+.. list-table:: Area budget
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item (um2)
+     - Release 1.4
+     - Release 1.5 plan
+     - Release 1.5 layout
+   * - Core
+     - 35,530.4
+     - 29,401.4
+     - 29,401.4
+   * - SRAMs
+     - 9,983.0
+     - 9,983.0
+     - 9,983.0
+   * - SRAMs with 1 um keep-outs
+     - 11,144.1
+     - 11,147.1
+     - 11,147.1
+   * - Free rows
+     - 24,340.0
+     - 18,206.5
+     - 18,206.5
+   * - Logic
+     - 10,211.0
+     - 10,220
+     - 10,311.1
+   * - Clock trees
+     - 147.8
+     - 140
+     - 138.2
+   * - Repair buffers
+     - 351.2
+     - 270
+     - 275.2
+   * - Hold buffers
+     - 238.2
+     - 240
+     - 273.0
+   * - Spare cells (groups)
+     - 46.1 (27)
+     - 40.9 (24)
+     - 40.9 (24)
+   * - Taps, ties and chain ends
+     - 144.4
+     - 135
+     - 133.0
+   * - Cells without fill
+     - 11,138.7
+     - 11,046
+     - 11,171.5
+   * - Cells over free rows
+     - 45.8 %
+     - 60.7 %
+     - 61.4 %
+   * - Cells and SRAMs over the core
+     - 59.4 %
+     - 71.5 %
+     - 72.0 %
+
+Release 1.4 leaves 13,201 um2 of its rows to fill. About half of that lies
+in whole regions that the logic never needed: the control zone on the west
+edge holds cells at 5.7 %, ring pair B at 13 % (the band south of its banks
+and the channel between banks 2 and 3), and the band south of the
+delay-profile SRAM is mostly bare. The other half is whitespace inside the
+placed units, which the placer spreads to its target density of 0.66. The
+cause is the sizing of section 8: the core was sized at 54 % with the SRAMs
+counted as cells, and once the SRAMs and their keep-outs are taken out the
+rows hold cells at 46 %. The compact base takes the rows back rather than
+cells. Its rows hold the same cells at about 61 %, under a target density
+of 0.70.
+
+15.4 Cell-area savings
+----------------------
+
+The plan takes only savings that follow from the smaller outline, and no
+change to the RTL or to synthesis.
+
+.. list-table:: Savings taken
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Saving
+     - Reason
+     - Expected size
+   * - Three spare groups
+     - The grid keeps its 36 um pitch and origin, and the smaller core
+       holds 8 by 3 points in place of 9 by 3
+     - 42 cells, 5.2 um2
+   * - Repair buffers
+     - Wires are about 8 % shorter along the die and 10 % across it, so
+       fewer long nets need repeaters
+     - 80 um2
+   * - Clock tree
+     - A smaller area of sinks needs fewer branch buffers
+     - 8 um2
+
+Hold buffers were expected to stay near release 1.4's 238 um2, since most
+of them sit on the SRAM inputs, which need them at any wire length. The
+layout needed 273 um2: shorter wires cut the data delay of short paths, while
+the skew between neighbouring leaves and the SRAM lead stay as they were.
+The run record gives the power that they cost. Savings that the plan does not take are a synthesis for area, which
+would move the timing margin that release 1.3's layout was signed off with,
+and narrower SRAM keep-outs, which the rows beside the SRAM pins need for
+the scripted registers.
+
+15.5 Floorplan
+--------------
+
+The floorplan keeps the data flow of section 8 from west to east: control
+and the west pins, the delay-profile SRAM with the estimator below and
+beside it, tone SRAM 0, the resampler bay, tone SRAM 1, the stream bay
+under the stream pins, and the two ring pairs. Every SRAM stands upright
+against the core's north edge with its 1 um keep-out and its pins facing
+its logic. Below the 84 um SRAMs a band of 13.28 um of full-length rows runs
+along the south edge (release 1.4: 24.08 um), which joins the zones. The
+zones below are those of candidate a, which the trials of the run record
+chose.
+
+.. list-table:: Zones of the compact base
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Zone
+     - Width (um)
+     - Release 1.4
+     - Contents and reason
+   * - control
+     - 10.00
+     - 20.73
+     - registers, sequencer, west pin buffers; release 1.4 held cells at
+       6 % here
+   * - delay
+     - 35.25
+     - 35.25
+     - ``u_delay_profile`` at x = 12.096 um, MY, pins east
+   * - estimator
+     - 40.00
+     - 43.54
+     - MAC lanes and the delay-profile register blocks
+   * - tone0
+     - 18.72
+     - 18.72
+     - ``u_tone_ant0`` at x = 87.318 um, MY, pins east
+   * - resampler
+     - 65.59
+     - 68.43
+     - tone window and the four resampler lanes
+   * - tone1
+     - 18.72
+     - 18.72
+     - ``u_tone_ant1`` at x = 171.666 um, R0, pins west
+   * - stream
+     - 16.00
+     - 18.45
+     - input stage, canceller and output stage under the stream pins
+   * - ring_a
+     - 47.44
+     - 51.44
+     - ``u_ring_bank0`` at x = 206.334 um, MY, and ``u_ring_bank1`` at
+       x = 235.062 um, R0, facing a 10.0 um channel of read registers
+   * - ring_b
+     - 47.44
+     - 50.44
+     - ``u_ring_bank2`` at x = 253.800 um, MY, and ``u_ring_bank3`` flush
+       with the east edge, R0, facing an 11.0 um channel
+
+The ring channels narrow from 14.0 to 10.0 and 11.0 um. A channel holds
+the two read-register columns beside the SRAM pins and the wires of both
+SRAMs' 128-bit read and write data pins. Ring pair B held cells at 13 % in
+release 1.4, so the narrower channels are expected to route. The other zones shrink where release 1.4
+left their rows empty.
+
+Two other candidates were drawn. Candidate b narrows the control zone to
+8 um, the stream bay to 14 um and the ring channels to 8 um, and gives the
+width to the estimator (42 um) and the resampler (71.59 um), the two units
+that fill their zones. Candidate c takes b's control and stream widths and
+a's ring channels. Section 8's zone rules hold for all three. They were
+judged at placement and global route, side by side, before any detailed
+routing, and the record gives each one's figures and why it was kept or
+dropped.
+
+Pins keep release 1.4's order along each edge and follow the new outline.
+The 144 west pins (M4) are spread from y = 2.000 to 98.440 um, the input
+stream's pins (M5) along the south edge and the output stream's (M5) along
+the north edge over the stream bay, x = 189.360 to 205.360 um, and
+``core_clk`` enters the south edge at x = 150.636 um, the middle of the
+edge on the 48 nm grid, west of the stream pins as before.
+
+15.6 Power grid and IR drop
+---------------------------
+
+The grid keeps release 1.0's layers, widths, pitches and offsets (section 8
+and ``flow/settings.tcl``), so its straps scale with the outline. The M9
+straps keep their 7.2 um pitch from x = 2.0 um, so the die's 301.32 um
+holds 83 of them in place of 90, 42 on VDD and 41 on VSS. The sign-off
+feeds each at both ends, 0.8 um in from the die's edge. The drop along a
+strap fed at both ends grows with the current per strap and the square of
+its length. The rows carry the same cell power on 18,206 um2 in place of
+24,340 um2, 1.34 times the density, while the straps shorten in the ratio
+of the die heights, 0.90, a factor of 0.82 on the drop. The product is
+about 1.1, so the drop is expected near 0.33 % on VDD and 0.39 % on VSS
+from release 1.3's 0.30 % and 0.35 %, against the limit of 2 %.
+
+15.7 Clocks, hold and scan
+--------------------------
+
+The clock targets of section 13.6 hold: skew 40 ps at most, insertion 350
+ps at most at SS, SRAM lead at least 30 ps at FF. The SRAM lead comes from
+the depth of the register tree, which a smaller area of sinks could make
+shallower. The SRAM taps move up the tree until the lead is met, to the
+clock port at the most (section 13.6). Hold at FF keeps the 8
+ps of uncertainty and the flow's 10 ps repair margin.
+
+The chains are stitched by location after the first global placement as
+before: 15 chains of 937 or 938 flip-flops on ``core_clk`` and one on
+``axi_clk``, 14,200 flip-flops in all, six more than release 1.3's. The flag's six flip-flops
+(``u_sequencer.done_slot[1:0]``, ``u_sequencer.done_drain``,
+``u_stream_out.pair_tail``, ``u_stream_out.pair_sent`` and
+``u_regs.pair_done``) are scan flip-flops on the chains, so scan sets and
+observes them, and the STATUS read data bit 5 is no longer unknown under
+scan. After scan shift the flag holds whatever the chain left in it until a
+core reset, like every other status bit.
+
+The RTL is release 1.4's, so the pair drains in 27,618 cycles of its last
+input bin, as measured by the bench, against the limit of 32,000.
+
+15.8 Spare cells
+----------------
+
+The groups of section 13.7 stand on the same 36 um grid, whose points lie
+at 18 + 36k um from the core's south-west corner: 8 columns and 3 rows, 24
+groups of 13 cells and a tie, 336 cells. The last column stands at x =
+271.08 um, 29.16 um short of the core's east edge, so the core's south-east
+corner below ring bank 3 is the farthest site from a group, 43.0 um of wire
+as the spare script measures it, against 41.4 um in release 1.3. Groups
+whose point falls in an SRAM keep-out move to the nearest free rows.
