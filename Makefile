@@ -200,16 +200,20 @@ model-check:
 	python3 model/check_waveform.py
 
 # The base's flow through placement, then ECO 2's lock, design, bench and
-# unit testbench, run beside release 1.0's flow, each with its own folders,
-# to keep CI near 20 minutes.
+# unit testbench, and beside them the compact base's lock, design, bench
+# and unit testbenches, all run beside release 1.0's flow, each with its own
+# folders, to keep CI near 20 minutes. The copies are written first, since
+# the later ones are made from the earlier.
 ci:
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory eco1-function
 	$(MAKE) --no-print-directory g1200-lock
-	$(MAKE) --no-print-directory lp-source
+	$(MAKE) --no-print-directory lp-source compact-source
 	@{ $(MAKE) --no-print-directory lp-ci; first=$$?; $(MAKE) --no-print-directory eco2-ci; \
 	    exit $$(( first | $$? )); } > $(BUILD)/later_ci.log 2>&1 & later=$$!; \
+	$(MAKE) --no-print-directory compact-ci > $(BUILD)/compact_ci.log 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory ci-flow; status=$$?; \
 	wait $$later || status=1; \
-	cat $(BUILD)/later_ci.log; \
+	wait $$compact || status=1; \
+	cat $(BUILD)/later_ci.log $(BUILD)/compact_ci.log; \
 	echo "ci: exit $$status"; exit $$status

@@ -85,12 +85,13 @@ compact-picture: compact-final
 
 # Area budget of release 1.4 and of the compact base, each by its own zones
 CP_AREA_LEFS = $(filter-out %tech_1x_201209.lef,$(GDS_LEFS))
-LP_ZONES = control:1.080:21.815,delay:21.815:57.065,estimator:57.065:100.608,tone0:100.608:119.328,\
-resampler:119.328:187.754,tone1:187.754:206.474,stream:206.474:224.928,ring_a:224.928:276.368,ring_b:276.368:326.808
+LP_ZONES     = control:1.080:21.815 delay:21.815:57.065 estimator:57.065:100.608 tone0:100.608:119.328 \
+               resampler:119.328:187.754 tone1:187.754:206.474 stream:206.474:224.928 ring_a:224.928:276.368 \
+               ring_b:276.368:326.808
 
 compact-area: compact-final
 	@mkdir -p $(CP_BUILD)/area
-	@python3 $(CP)/area_table.py $(ECO2_FINAL)/$(DESIGN).def --lef $(CP_AREA_LEFS) --zones $(LP_ZONES) \
+	@python3 $(CP)/area_table.py $(ECO2_FINAL)/$(DESIGN).def --lef $(CP_AREA_LEFS) --zones $(subst $(space),$(comma),$(strip $(LP_ZONES))) \
 	    > $(CP_BUILD)/area/release_1.4.rpt
 	@zones=$$(FLOW_HOME=$(FLOW_HOME) tclsh $(CP)/zones.tcl) && \
 	python3 $(CP)/area_table.py $(CP_FINAL)/$(DESIGN).def --lef $(CP_AREA_LEFS) --zones $$zones \
@@ -179,3 +180,26 @@ compact-signoff: eco2-layout compact-checks
 	echo "compact-signoff: exit $$status"; exit $$status
 
 include $(CP)/tests.mk
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+# Workload power by group, unit and SRAM of release 1.4 and of the compact
+# base, each from its whole sign-off run, with the units of its final layout
+ECO2_POWER_RUN ?= $(ECO2_BUILD)/signoff/full
+CP_POWER_RUN   ?= $(CP_BUILD)/signoff/full
+
+define compact_power_table
+	@test -f $(2)/report.json || { echo "compact-power: no sign-off run in $(2)"; exit 1; }
+	@mkdir -p $(CP_BUILD)/power
+	@DEF=$(1) PICTURE=$(CP_BUILD)/power/units_$(3).png LABELS=$(CP_BUILD)/power/labels_$(3).tsv SPARES='spare_*' \
+	    $(VIEWER) -no_init -exit flow/unit_map.tcl > $(CP_BUILD)/power/labels_$(3).log 2>&1 \
+	    || { tail -20 $(CP_BUILD)/power/labels_$(3).log; exit 1; }
+	@python3 $(LP)/power_split.py --run $(2) --labels $(CP_BUILD)/power/labels_$(3).tsv \
+	    --added fakeram_256x128=1.5 fakeram7_64x256=1.0 --output runs/compact_power_$(3).rpt > /dev/null
+	@echo "compact-power: runs/compact_power_$(3).rpt"
+endef
+
+compact-power:
+	$(call compact_power_table,$(ECO2_FINAL)/$(DESIGN).def,$(ECO2_POWER_RUN),1.4)
+	$(call compact_power_table,$(CP_FINAL)/$(DESIGN).def,$(CP_POWER_RUN),1.5)
