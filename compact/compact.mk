@@ -79,8 +79,14 @@ $(CP_BUILD)/units.png: $(CP_FINAL)/$(DESIGN).def flow/unit_map.tcl
 	    || { tail -20 $(CP_BUILD)/units.log; exit 1; }
 	@cat $(CP_BUILD)/vt_mix.rpt
 
+# Gcells over the router's adjusted capacity at global routing, over the SRAMs
+$(CP_BUILD)/congestion.png: $(CP_PLACE)/12_global_route.odb $(CP)/congestion_map.py
+	@python3 $(CP)/congestion_map.py --def $(CP_PLACE)/12_global_route.def \
+	    --report $(CP_PLACE)/reports/global_route_congestion.rpt --lef $(filter %fakeram_256x128.lef %fakeram7_64x256.lef,$(GDS_LEFS)) \
+	    --png $@
+
 compact-picture: compact-final
-	@$(MAKE) --no-print-directory $(CP_BUILD)/units.png
+	@$(MAKE) --no-print-directory $(CP_BUILD)/units.png $(CP_BUILD)/congestion.png
 	@$(CP_MAKE) $(CP_PLACE)/reports/congestion.rpt
 
 # Area budget of release 1.4 and of the compact base, each by its own zones
@@ -203,3 +209,16 @@ endef
 compact-power:
 	$(call compact_power_table,$(ECO2_FINAL)/$(DESIGN).def,$(ECO2_POWER_RUN),1.4)
 	$(call compact_power_table,$(CP_FINAL)/$(DESIGN).def,$(CP_POWER_RUN),1.5)
+
+# Worst paths of the final layout on a sign-off run's parasitics, with the
+# enable of every clock gate of the base
+CP_SPEF_DIR ?= $(CP_BUILD)/signoff/full/parasitics
+
+compact-paths:
+	@mkdir -p $(CP_BUILD)/worst
+	@for corner in SS FF; do \
+	    DEF=$(CP_FINAL)/$(DESIGN).def SPEF=$(CP_SPEF_DIR)/$$corner.spef CORNER=$$corner GRADE_SETTINGS=$(CP)/settings.tcl \
+	    ENDPOINTS=$(LP)/gate_enable_ends.txt $(VIEWER) -no_init -exit scripts/worst_paths.tcl \
+	        > $(CP_BUILD)/worst/$$corner.log 2>&1 || { grep -E '^FAIL' $(CP_BUILD)/worst/$$corner.log; exit 1; }; \
+	    echo "worst paths at $$corner: $(CP_BUILD)/worst/$$corner.log"; \
+	done
