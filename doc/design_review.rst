@@ -673,7 +673,7 @@ the fix column gives, and each case was judged on the layout that release
      - The IR scaling used the area ratio 1.2 where the rows see 1.34, and
        the strap lengths and counts were not derived.
      - low
-     - Section 15.6 corrected: 42 and 41 M9 straps, row density 1.34,
+     - Section 15.6 corrected: 41 and 42 M9 straps, row density 1.34,
        expected drop about 0.33 % and 0.39 %.
      - Sign-off IR: 0.36 % on VDD and 0.30 % on VSS against 2 %.
    * - CB-11

@@ -1761,7 +1761,7 @@ edge on the 48 nm grid, west of the stream pins as before.
 The grid keeps release 1.0's layers, widths, pitches and offsets (section 8
 and ``flow/settings.tcl``), so its straps scale with the outline. The M9
 straps keep their 7.2 um pitch from x = 2.0 um, so the die's 301.32 um
-holds 83 of them in place of 90, 42 on VDD and 41 on VSS. The sign-off
+holds 83 of them in place of 90, 41 on VDD and 42 on VSS. The sign-off
 feeds each at both ends, 0.8 um in from the die's edge. The drop along a
 strap fed at both ends grows with the current per strap and the square of
 its length. The rows carry the same cell power on 18,206 um2 in place of

@@ -38,3 +38,8 @@ eco2-t5,release 1.3 and ECO 2 patch,GDS,33.4,0.0,10.4,0,0,20735,263.0,,0,68020,0
 eco2-clean1,release 1.3 and ECO 2 patch,GDS judged,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,eco2.rst
 eco2-signoff,release 1.3 and ECO 2 patch,GDS signed off,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,eco2.rst
 eco2-release,release 1.3 and ECO 2 patch,GDS signed off,41.5,0.0,9.1,0,0,20735,,,0,68020,0.0,eco2.rst
+compact-trial-a,release 1.4 RTL in compact floorplan a,global route,32.1,0.0,11.5,0,,20781,254.5,,1,68177,3.2,compact.rst
+compact-trial-b,release 1.4 RTL in compact floorplan b,global route,35.4,0.0,10.4,0,,20804,241.4,,1,69762,0.0,compact.rst
+compact-trial-c,release 1.4 RTL in compact floorplan c,global route,31.2,0.0,10.3,0,,20800,213.0,,0,68757,0.3,compact.rst
+compact-a1,release 1.4 RTL in compact floorplan a,GDS,46.4,0.0,8.5,0,0,20743,255.9,,0,68825,0.0,compact.rst
+compact-first,release 1.4 RTL in compact floorplan a,GDS signed off but the record,53.3,0.0,10.4,0,0,20743,,,0,68825,0.0,compact.rst
