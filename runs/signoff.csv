@@ -27,6 +27,20 @@ charoite_cic_1200,setup_slack_ns,0.045305
 charoite_cic_1200,synth_cells,65153
 charoite_cic_1200,timed_endpoints,73504
 charoite_cic_1200,wire_length_um,531452
+charoite_cic_compact,bench_cycles,441595
+charoite_cic_compact,bench_pair_drain_cycles,27618
+charoite_cic_compact,cell_area_um2,11040.4
+charoite_cic_compact,core_area_um2,29401.4
+charoite_cic_compact,die_area_um2,30264.6
+charoite_cic_compact,excepted_endpoints,0
+charoite_cic_compact,exceptions,1
+charoite_cic_compact,hold_slack_ns,0.010392
+charoite_cic_compact,period_ns,1
+charoite_cic_compact,power_mw,22.5727
+charoite_cic_compact,setup_slack_ns,0.05326
+charoite_cic_compact,synth_cells,61156
+charoite_cic_compact,timed_endpoints,73558
+charoite_cic_compact,wire_length_um,472523
 charoite_cic_eco1,bench_cycles,441595
 charoite_cic_eco1,bench_pair_drain_cycles,27618
 charoite_cic_eco1,cell_area_um2,10879.4
