@@ -365,6 +365,9 @@ The flip-flops of the flag and of the logic that tracks a pair to the output
 are not in a scan chain. In the ``scan_shift`` mode they take whatever their
 inputs carry while the chains shift, so after scan the flag is unknown and
 can be set without a cancelled pair until a core reset clears them all.
+This holds for release 1.4. From release 1.5 on they are scan flip-flops on
+the chains like every other register, so after scan the flag holds what the
+chains left in it until a core reset, as every other status bit does.
 
 5 Resets
 ========

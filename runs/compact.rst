@@ -181,6 +181,34 @@ record, which has no row until a run records one:
    figures: bench_pair_drain_cycles=27618 bench_cycles=4.416e+05 synth_cells=61156 die_area_um2=30265 core_area_um2=29401 cell_area_um2=11040 wire_length_um=4.7252e+05 power_mw=22.573 period_ns=1 setup_slack_ns=0.05326 hold_slack_ns=0.010392 timed_endpoints=73558 exceptions=1 excepted_endpoints=0
    SIGNOFF FAIL charoite_cic_compact (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
 
+``make compact-signoff`` on a clean checkout of ``a306c78`` with an empty
+build folder (run ``compact-signoff``, 4,463 s at four threads) rebuilt
+release 1.3 and 1.4 with their final DEFs ``a504d64f...f06ba36a`` and
+``56d49a40...c2204``, built the compact base with the final DEF of the
+working build, ``463e57c5...2c19be``, passed the project's own checks and
+ended its whole run, with ``--record``, as below. The frozen check held the
+ports and their order to release 1.4's final DEF.
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed, 217 s
+   PASS  slack        36 of 36 items passed, 891 s
+   PASS  drc          3 of 3 items passed, 3018 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_pair_drain_cycles=27618 bench_cycles=4.416e+05 synth_cells=61156 die_area_um2=30265 core_area_um2=29401 cell_area_um2=11040 wire_length_um=4.7252e+05 power_mw=22.573 period_ns=1 setup_slack_ns=0.05326 hold_slack_ns=0.010392 timed_endpoints=73558 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS charoite_cic_compact: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+The release run ``signoff run signoff/charoite_cic_compact.toml --release``
+on the same layout in the working checkout (run ``compact-release``, 50
+minutes at four jobs, started at ``e56e911``, after the clean run's rows
+were committed) compared the lock and the record:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS charoite_cic_compact: 31 passed; not applicable: antenna, levels, faults
+
 The rule deck ran on 69 of the die's 341 windows. Of the mutants, the four
 survivors are release 1.0's argued ones (16, 17, 28 and 107). The
 gate-level runs passed 24 of 24.

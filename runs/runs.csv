@@ -43,3 +43,5 @@ compact-trial-b,release 1.4 RTL in compact floorplan b,global route,35.4,0.0,10.
 compact-trial-c,release 1.4 RTL in compact floorplan c,global route,31.2,0.0,10.3,0,,20800,213.0,,0,68757,0.3,compact.rst
 compact-a1,release 1.4 RTL in compact floorplan a,GDS,46.4,0.0,8.5,0,0,20743,255.9,,0,68825,0.0,compact.rst
 compact-first,release 1.4 RTL in compact floorplan a,GDS signed off but the record,53.3,0.0,10.4,0,0,20743,,,0,68825,0.0,compact.rst
+compact-signoff,release 1.4 RTL in compact floorplan a,GDS signed off,53.3,0.0,10.4,0,0,20743,,,0,68825,0.0,compact.rst
+compact-release,release 1.4 RTL in compact floorplan a,GDS signed off,53.3,0.0,10.4,0,0,20743,,,0,68825,0.0,compact.rst
