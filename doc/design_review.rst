@@ -561,9 +561,9 @@ are not listed.
 
 The specification's section on the compact base was read against the
 requirements and the floorplan sections (8 to 10 and 13.6 to 13.8) alone,
-and each case below was worked through. The reader found the outline's
-arithmetic sound (364 rows of 4 mod 8, the 3:1 die, the zone widths summing
-to the core's width, the area percentages). The section was then changed as
+and each case below was worked through. The outline's arithmetic held (364
+rows of 4 mod 8, the 3:1 die, the zone widths summing to the core's width,
+the area percentages). The section was then changed as
 the fix column gives, and each case was judged on the layout that release
 1.5 signs off (run ``compact-first`` for the sign-off figures, run
 ``compact-a1`` for the flow's).
@@ -605,7 +605,7 @@ the fix column gives, and each case was judged on the layout that release
        its grid point.
    * - CB-3
      - The compact core starts at 64.7 % utilization (synthesized cells
-       and SRAMs over the core), against the requirements' starting
+       and SRAMs over the core), against the specification's starting
        utilization of 54 %, which set release 1.0's outline.
      - high
      - The compact base has its own frozen outline in its settings, and the

@@ -1547,7 +1547,7 @@ times that height, 301.320 um, is a whole number of sites, so the die is
      - 3.000
 
 The synthesized cells and the SRAMs (19,034.9 um2) take 64.7 % of this
-core at the start. The requirements' starting utilization of 54 % set
+core at the start. The starting utilization of 54 % of section 8 set
 release 1.0's outline, and no 3:1 outline at 54 % fits the slot, since it
 would need a core of about 35,300 um2, so that figure stands as an open item
 of the project. Release 1.0's outline is 2.948:1, since its width was

@@ -138,7 +138,7 @@ typical-only views and are estimates.
 4 Known limits
 ==============
 
-* The requirements' starting utilization of 54 % cannot hold in the slot:
+* The specification's starting utilization of 54 % cannot hold in the slot:
   the compact core starts at 64.7 %, and the item stands open in
   ``signoff/pending``.
 * The port trace comparison ran on RTL equal to release 1.4's, so it will
