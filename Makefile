@@ -200,20 +200,19 @@ model-check:
 	python3 model/check_waveform.py
 
 # The base's flow through placement, then ECO 2's lock, design, bench and
-# unit testbench, and beside them the compact base's lock, design, bench
-# and unit testbenches, all run beside release 1.0's flow, each with its own
-# folders, to keep CI near 20 minutes. The copies are written first, since
-# the later ones are made from the earlier.
+# unit testbench, then the compact base's, in one job beside release 1.0's
+# flow, each with its own folders, to keep CI near 20 minutes. The copies
+# are written first, and the later parts run in one job, since concurrent
+# makes would rewrite the same source keys.
 ci:
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory eco1-function
 	$(MAKE) --no-print-directory g1200-lock
 	$(MAKE) --no-print-directory lp-source compact-source
-	@{ $(MAKE) --no-print-directory lp-ci; first=$$?; $(MAKE) --no-print-directory eco2-ci; \
-	    exit $$(( first | $$? )); } > $(BUILD)/later_ci.log 2>&1 & later=$$!; \
-	$(MAKE) --no-print-directory compact-ci > $(BUILD)/compact_ci.log 2>&1 & compact=$$!; \
+	@{ $(MAKE) --no-print-directory lp-ci; first=$$?; $(MAKE) --no-print-directory eco2-ci; second=$$?; \
+	    $(MAKE) --no-print-directory compact-ci; exit $$(( first | second | $$? )); } > $(BUILD)/later_ci.log 2>&1 & \
+	later=$$!; \
 	$(MAKE) --no-print-directory ci-flow; status=$$?; \
 	wait $$later || status=1; \
-	wait $$compact || status=1; \
-	cat $(BUILD)/later_ci.log $(BUILD)/compact_ci.log; \
+	cat $(BUILD)/later_ci.log; \
 	echo "ci: exit $$status"; exit $$status
