@@ -75,8 +75,8 @@ The release adds the items below to those of release 1.4.
 check), the compact base, its views and own checks and the whole sign-off.
 ``make compact-views`` renews the committed views. CI now also runs the
 compact base's lock, design and bench checks and the unit testbenches on
-its RTL. ``make ci`` passed on a clean checkout of ``6bc69eb`` with an
-empty home folder in 838 s.
+its RTL, after ECO 2's in the same job. ``make ci`` passed on a clean
+checkout of ``fc95f17`` with an empty home folder in 840 s.
 
 3 Figures
 =========

@@ -391,8 +391,27 @@ so the coverage that release 1.4 gave up returns: scan sets and observes
 The 39 spare cells that release 1.4 used are free spares again. The scan
 shift simulation of the final netlist passed through all 16 chains.
 
-10 Left unchecked
-=================
+10 Continuous integration
+=========================
+
+CI on a clean checkout of ``6bc69eb`` with an empty home folder passed in
+838 s, with the compact base's part in a job of its own beside the others.
+A second clean run, of ``6e439b0``, failed at 708 s: the compact base's job
+and ECO 2's rewrote the same source keys at once, one of them found the
+other's key file gone and rebuilt the base's copy while it was in use.
+
+.. code-block:: text
+
+   mv: cannot stat 'build/eco1/source.key.new': No such file or directory
+   rm: cannot remove 'build/lp/source': Directory not empty
+   make[1]: *** [lp_base/base.mk:39: build/lp/source/design.json] Error 1
+
+The compact base's part now runs after ECO 2's in the same job
+(``fc95f17``), and CI on a clean checkout of that commit passed in
+840 s.
+
+11 Left unchecked
+==================
 
 The rule deck ran on sampled windows, 69 of 341, as in every release. The
 SRAM paths, power and drop rest on typical-only views. The port trace
