@@ -24,14 +24,16 @@ foreach vt {LVT RVT SLVT} {
         $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
 }
-read_liberty [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib]
+# The SRAM masters are release 1.0's unless SRAM_MACROS names others.
+set sram_macros [expr {[info exists ::env(SRAM_MACROS)] && $::env(SRAM_MACROS) ne "" ?
+    $::env(SRAM_MACROS) : {fakeram_256x128 fakeram7_64x256}}]
+read_liberty [lmap macro $sram_macros { string cat $lib_dir/ $macro .lib }]
 
 read_lef [list $platform/lef/asap7_tech_1x_201209.lef \
                $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-               $platform/lef/fakeram_256x128.lef \
-               $platform/lef/fakeram7_64x256.lef]
+               {*}[lmap macro $sram_macros { string cat $platform/lef/ $macro .lef }]]
 
 # DFFHQx4 has no scan twin, and scan flops and clock gates are placed by the
 # flow or the RTL. SLVT is kept for repair after placement.

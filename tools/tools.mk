@@ -36,7 +36,10 @@ PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS    = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                  SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
                  OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_LIB)/asap7sc7p5t_$(group)))
-SRAM_LIBS    = $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeram7_64x256.lib
+# SRAM masters, release 1.0's unless a release names its own
+SRAM_MACROS ?=
+export SRAM_MACROS
+SRAM_LIBS    = $(addprefix $(PLATFORM_LIB)/,$(addsuffix .lib,$(or $(SRAM_MACROS),fakeram_256x128 fakeram7_64x256)))
 
 # A key holds the digest of a step's inputs and is rewritten only when that
 # changes, so steps rerun on new content and never on dates alone.
@@ -59,7 +62,8 @@ LOG_FAULTS = 'WARNING STA-03(6[0-9]|7[0-9])\b|not found\.|^Error|\[ERROR'
 SYNTH_KEY_INPUTS = $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) tools/synth.tcl $(FUNC_SDC)
 
 $(SYNTH_DIR)/synth.key: FORCE
-	$(call write_key,sha256sum $(SYNTH_KEY_INPUTS); echo "$(SYNTH_LATE_DERATE)"; $(SYNTH) --version)
+	$(call write_key,sha256sum $(SYNTH_KEY_INPUTS); echo "$(SYNTH_LATE_DERATE)"; $(SYNTH) --version; \
+	    echo "$(SRAM_MACROS)")
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
 	@echo "synthesis: $(SYNTH_DIR)"
@@ -79,11 +83,15 @@ $(SYNTH_DIR)/units/$(DESIGN).v: $(SYNTH_DIR)/synth.key
 # Layout stages
 # ----------------------------------------------------------------------------
 # Explicit rules for each stage: its key follows the key of the stage
-# before, whose text it holds.
+# before, whose text it holds. STAGE_KEY_INPUTS names more files that a
+# release's own stage scripts read.
+STAGE_KEY_INPUTS ?=
+
 define layout_stage
 $(PLACE_DIR)/$(1).key: FORCE $(previous_$(1))
 	$$(call write_key,sha256sum flow/common.tcl flow/settings.tcl $$(GRADE_SETTINGS) flow/$(script_$(1)).tcl \
-	    $$(FLOW_HOOKS) $$(FUNC_SDC) $$(SHIFT_SDC) $(previous_$(1)); echo "$$(PLACE_REGIONS)"; $$(PNR) -version)
+	    $$(FLOW_HOOKS) $$(FUNC_SDC) $$(SHIFT_SDC) $$(STAGE_KEY_INPUTS) $(previous_$(1)); echo "$$(PLACE_REGIONS)"; \
+	    $$(PNR) -version)
 
 $(PLACE_DIR)/$(1).odb: $(PLACE_DIR)/$(1).key
 	@echo "layout stage $(1): flow/$(script_$(1)).tcl"
