@@ -140,7 +140,7 @@ dict for {sram lead} [dict get $summary ff sram] {
     set least [expr {min($least, $lead)}]
 }
 set ss_leads [dict values [dict get $summary ss sram]]
-result sram_lead [expr {[llength $srams] == 7 && $least >= $limit_sram_lead_ff}] \
+result sram_lead [expr {[llength $srams] == [llength $macro_sites] / 4 && $least >= $limit_sram_lead_ff}] \
     [format "%d SRAMs, least lead %.1f ps at FF (limit %.0f), %.1f to %.1f ps at SS" [llength $srams] $least \
         $limit_sram_lead_ff [tcl::mathfunc::min {*}$ss_leads] [tcl::mathfunc::max {*}$ss_leads]]
 

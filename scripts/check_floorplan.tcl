@@ -146,7 +146,8 @@ result slvt_share [expr {$share <= $limit_slvt_share}] \
 # ----------------------------------------------------------------------------
 # Macros: presence, orientation, edges, keep-outs
 # ----------------------------------------------------------------------------
-set ok [expr {[llength $macros] == 7}]
+# One SRAM for each entry of the macro table (four values an entry)
+set ok [expr {[llength $macros] == [llength $macro_sites] / 4}]
 set detail "[llength $macros] SRAMs"
 foreach {pattern zone_name offset orientation} $macro_sites {
     set inst ""

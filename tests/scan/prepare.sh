@@ -10,6 +10,9 @@ chains="${2:?usage: prepare.sh NETLIST CHAINS_TSV OUTPUT_DIR}"
 out="${3:?usage: prepare.sh NETLIST CHAINS_TSV OUTPUT_DIR}"
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 
+# SRAM models: release 1.0's, unless SRAM_MODELS names a release's own
+sram_models="${SRAM_MODELS:-$root/tb/macros/fakeram_256x128.v $root/tb/macros/fakeram7_64x256.v}"
+
 for file in "$netlist" "$chains"; do
     [ -f "$file" ] || { echo "scan: missing $file"; exit 1; }
 done
@@ -41,8 +44,7 @@ awk -F'\t' '
 "$root/scripts/cell_models.sh" "$out/cells"
 {
     cat "$out/cells/models.f"
-    echo "$root/tb/macros/fakeram_256x128.v"
-    echo "$root/tb/macros/fakeram7_64x256.v"
+    for model in $sram_models; do echo "$model"; done
     echo "$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")"
     echo "$root/tests/scan/scan_tb.sv"
 } > "$out/files.f"

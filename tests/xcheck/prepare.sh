@@ -10,6 +10,9 @@ design="${1:?$usage}"
 out="${2:?$usage}"
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 
+# SRAM models: release 1.0's, unless SRAM_MODELS names a release's own
+sram_models="${SRAM_MODELS:-$root/tb/macros/fakeram_256x128.v $root/tb/macros/fakeram7_64x256.v}"
+
 [ -f "$design" ] || { echo "xcheck: missing $design"; exit 1; }
 mkdir -p "$out"
 
@@ -22,8 +25,7 @@ mkdir -p "$out"
 # other file is taken as a netlist.
 {
     cat "$out/cells/models.f"
-    echo "$root/tb/macros/fakeram_256x128.v"
-    echo "$root/tb/macros/fakeram7_64x256.v"
+    for model in $sram_models; do echo "$model"; done
     case "$design" in
         *.f)
             grep -v '^[[:space:]]*\(#\|//\|$\)' "$design" | while read -r file; do
