@@ -98,6 +98,7 @@ include grade_1200/grade.mk
 include lp_base/base.mk
 include eco/eco2_pair_done/eco.mk
 include compact/compact.mk
+include m256/m256.mk
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -208,7 +208,7 @@ puts "paths through an unannotated driver: [tcl::mathop::+ {*}$crossed]"
 # Cells of the ring and tone RAM wrappers, whose 128-bit buses run along
 # the strip
 proc wrapper_cells {args} {
-    get_cells [concat {*}[lmap name $args { list u_ring_bank*.$name u_tone_ant*.$name }]]
+    get_cells [concat {*}[lmap name $args { list u_ring_bank*.$name u_tone*.$name }]]
 }
 
 # Each risk by name, with the cells its paths start or end at
