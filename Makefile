@@ -201,17 +201,18 @@ model-check:
 	python3 model/check_waveform.py
 
 # The base's flow through placement, then ECO 2's lock, design, bench and
-# unit testbench, then the compact base's, in one job beside release 1.0's
-# flow, each with its own folders, to keep CI near 20 minutes. The copies
-# are written first, and the later parts run in one job, since concurrent
-# makes would rewrite the same source keys.
+# unit testbench, then the compact base's and the memory derivative's, in
+# one job beside release 1.0's flow, each with its own folders, to keep CI
+# near 20 minutes. The copies are written first, and the later parts run
+# in one job, since concurrent makes would rewrite the same source keys.
 ci:
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory eco1-function
 	$(MAKE) --no-print-directory g1200-lock
-	$(MAKE) --no-print-directory lp-source compact-source
+	$(MAKE) --no-print-directory lp-source compact-source m256-source m256-constraints
 	@{ $(MAKE) --no-print-directory lp-ci; first=$$?; $(MAKE) --no-print-directory eco2-ci; second=$$?; \
-	    $(MAKE) --no-print-directory compact-ci; exit $$(( first | second | $$? )); } > $(BUILD)/later_ci.log 2>&1 & \
+	    $(MAKE) --no-print-directory compact-ci; third=$$?; $(MAKE) --no-print-directory m256-ci; \
+	    exit $$(( first | second | third | $$? )); } > $(BUILD)/later_ci.log 2>&1 & \
 	later=$$!; \
 	$(MAKE) --no-print-directory ci-flow; status=$$?; \
 	wait $$later || status=1; \

@@ -707,3 +707,168 @@ the fix column gives, and each case was judged on the layout that release
        where bank 3 also stood flush off the site grid.
      - Sign-off placement and routing checks; the floorplan check's
        keep-outs (0 cells within 1.0 um of an SRAM).
+
+8 Cases of the memory derivative
+================================
+
+The specification's section on the memory derivative was read against the
+requirements and the schedule, memory and floorplan sections (4, 5 and 8)
+alone, and each case below was worked through. These held as written: no
+slot wrap falls inside a four-bin word (612 = 4 x 153 and the slots start
+on whole words), bins 0 and 611 lie where section 16.2 puts them, no
+requester is starved on two banks, the canceller's write-back keeps the
+other antenna's half, the tone merges never overlap, the resampler never
+reads a half-written tone word, the IR argument (the same power per strap),
+the write-side hold at FF, and the sums of area, pins and flip-flops. The
+section was then changed as the fix column gives, and each case was judged
+on the RTL and on the layout that release 1.6 signs off (run ``m256-a1``
+for the flow's figures, ``m256-grants`` for the grant counts).
+
+.. list-table:: Cases of the memory derivative
+   :header-rows: 1
+   :widths: 7 31 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M6-1
+     - The port traces depend on the bank arbitration, which differs: a
+       drain's first read refused by the input writer on its bank, a
+       refused read of a pair's last word, or a writer refused where
+       release 1.5's was not, each moves a port by a cycle, and none of
+       them was listed.
+     - high
+     - Section 16.3 lists every such case with its effect at the ports.
+       The design keeps release 1.5's timing where no grant is refused;
+       the drain's own refusals are hidden by its lead over the pace. A
+       write buffer and early reads, which would remove the cases, were
+       not built.
+     - Port traces of all 12 bench runs equal to release 1.5's
+       (``make m256-trace``). Grant counts (``make m256-grants``): the
+       runs refuse the drain 1,744 times, the canceller's read 68 times
+       and the input writer 4 times, with no refusal of a drain's first
+       read. No directed case sweeps the arrival phase against those
+       grants, so the listed cases stay open.
+   * - M6-2
+     - At the wrap from slot 2 to slot 0, words 458 and 0 both lie in bank
+       0, so "banks in turn" is false there, and a toggled bank bit would
+       write word 0 into bank 1.
+     - medium
+     - Section 16.2 states that the bank is ``w mod 2``, never a toggle,
+       and the access table gives the two writes to bank 0 in 4 cycles.
+     - Map checker over all bench runs (``make m256-map``): 24,628 stream
+       writes at the bank and row of their word, 44 wraps from slot 2 to
+       slot 0; its broken copy with the bank inverted is refused in 12 of
+       12 runs.
+   * - M6-3
+     - The last antenna 1 response is merged three cycles after its read on
+       the tone RAM's single port, which the resampler may read in the
+       same cycle, or the resampler must start later than in release 1.5.
+     - medium
+     - Section 16.3 gives the timing: the first tone read comes six cycles
+       after the last response write, as in release 1.5, and three cycles
+       after the merged write.
+     - Grant counts: first tone read 6 (once 7) cycles after the last
+       response write in every pass of every run, in both releases. Map
+       checker: every tone read returns the half it asked for, and no read
+       of an unwritten row.
+   * - M6-4
+     - The channel's M5 count covered one face, not two, left out the
+       straps and the buses that cross ring bank 0, and the M4 tracks
+       between pins end at the macro.
+     - medium
+     - Section 16.4 corrected: read pins reach their registers on M4 at
+       their own rows, the buses cross bank 0 on M5 to M7, and the faces
+       are judged by global routing.
+     - Trials: no gcell over the adjusted capacity at a 256x256 face in
+       candidates a and c, 4 at ring bank 0's face in b (dropped). Attempt
+       a1: 29 gcells, all at the delay-profile face, detailed routing 0
+       violations, the router's check in sign-off.
+   * - M6-5
+     - No timing figures of the 256x256 are given, so its read, request,
+       gate-enable and read-modify-write paths can't be budgeted.
+     - medium
+     - Section 16.7 gives the typical view's figures (218 ps from clock
+       to read data, 13 ps setup and hold, 25 fF clock pin), the same as
+       the 256x128's, so every SRAM path keeps release 1.5's budget.
+     - Sign-off timing at SS and FF on extracted parasitics; the worst
+       paths of the known risks, among them the SRAM read and write paths
+       and the ring read into the canceller (``make m256-paths``).
+   * - M6-6
+     - The expected SRAM lead rests on no reasoning and has no upper
+       bound.
+     - low
+     - Section 16.7 gives the tap search's targets (36 ps at FF, 55 at
+       SS) and why a longer lead is not sought.
+     - The project's clock check on the final layout (least lead at FF
+       against 30 ps); the trials' leads at FF (37.4, 43.8 and 54.1 ps).
+   * - M6-7
+     - STATUS bit 4 is set with the write-back of a whole word, so a
+       STATUS read can see it up to two cycles later than in release 1.5.
+     - medium
+     - Section 16.3 lists the case in cycles (two, since the sums of bins
+       1 and 3 come two cycles apart); the flag is not set per pair.
+     - Saturation runs of the bench with equal traces; grant counts (sums
+       of bins 1 and 3 always 2 cycles apart). No run polls STATUS in
+       that window, so the difference stays open.
+   * - M6-8
+     - Whether the writer waits for the pace or for the drain's read of a
+       word is not stated.
+     - low
+     - Section 16.3 states both: an odd bin waits for the pace, and a
+       word's write waits for the pace and for the drain's read.
+     - ECO 2's set-path assertions and pair-done bench on the derivative's
+       RTL (``make m256-unit``); the map checker's stored words.
+   * - M6-9
+     - The loads are averages, not bounds: the drain reads three words in
+       a row at a symbol's start, and the canceller's read can wait three
+       cycles.
+     - low
+     - Section 16.3 gives the worst waits (writer 1, drain 2, canceller
+       read 3 cycles).
+     - Grant counts: longest waits 1 (writer), 1 (drain) and 2
+       (canceller's read) cycles in the bench runs.
+   * - M6-10
+     - A ring word equals a group of four resampler lanes; with 3 or 5
+       lanes a group spans two words.
+     - low
+     - Section 16.7 states that the canceller collects sums by bin
+       position, so any lane count that delivers them in bin order fills
+       words the same way; the lane count stays 4.
+     - Mutants in the canceller (3 of 3 caught); the map checker's
+       write-back checks.
+   * - M6-11
+     - The zone table put the tone RAM's read registers inside its own
+       zone, the band under the macros was given as 14.28 um, and no
+       macro's y was stated.
+     - low
+     - Section 16.5 corrected: the registers stand in the resampler zone,
+       the band is 13.28 um, and the macros stand at y = 15.360 and
+       52.560 um.
+     - The floorplan check on the final layout (keep-outs, zones).
+   * - M6-12
+     - The stream zone gets the writer's and drain's added flip-flops
+       without an area budget.
+     - low
+     - None needed: the placer spreads them into the stream bay and the
+       ring channel, whose densities the floorplan check reports.
+     - Floorplan check: stream 51 %, ring zone 59 % (trial a), against 85 %.
+   * - M6-13
+     - The arithmetic of section 16.9 did not close (510 against 558.4
+       um2 of keep-outs), bank 1's row 229 was left out of the unused rows,
+       and the 3.0 mW was not marked as a stated figure.
+     - low
+     - Sections 16.2, 16.6 and 16.9 corrected.
+     - The area table of the run record (``make m256-area``); the power
+       figure of the sign-off run.
+   * - M6-14
+     - The three held bins of a word are not specified after a tag error
+       or a reset.
+     - low
+     - Section 16.3 states that the tag check passes bins in order, that
+       a dropped symbol's held bins are never written and that a reset
+       leaves them to be overwritten.
+     - Bench runs with mid-symbol and core resets; map checker on every
+       stored word.

@@ -1803,3 +1803,385 @@ groups of 13 cells and a tie, 336 cells. The last column stands at x =
 corner below ring bank 3 is the farthest site from a group, 43.0 um of wire
 as the spare script measures it, against 41.4 um in release 1.3. Groups
 whose point falls in an SRAM keep-out move to the nearest free rows.
+
+16 The memory derivative
+========================
+
+Release 1.6 is release 1.5's function on four SRAMs in place of seven. The
+symbol ring moves from four 256x128 macros to two ``fakeram7_256x256``, the
+tone responses from two 256x128 to one 256x256, and the delay profile keeps
+its 64x256. The 256x256 is 33.25 x 84.0 um, single-port and without a write
+mask, with all its pins on one long edge. The derivative keeps release
+1.5's outline, pins, register map and port behaviour, so it drops into
+release 1.5's slot. Its RTL is release 1.5's copy, as ``make compact-source``
+writes it, with the patch ``m256/rtl.patch``, which ``make m256-source``
+applies to ``build/m256/source``. The layout scripts are release 1.0's,
+read with ``m256/settings.tcl`` over the compact base's settings, and the
+sign-off configuration is ``signoff/charoite_cic_m256.toml``.
+
+16.1 Targets
+------------
+
+Every bar of the compact base holds, power and die area included. The
+derivative adds the targets below.
+
+.. list-table:: Targets of the memory derivative
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - SRAMs
+     - two 256x256 for the ring, one 256x256 for the tone responses, the
+       64x256 for the delay profile, all at full size (9,935.1 um2)
+   * - Abstract
+     - release 1.5's outline (301.320 x 100.440 um) and every pin at
+       release 1.5's position, layer and size; only the obstructions differ
+   * - Port behaviour
+     - every bench run gives the same port trace in every bit, cycle for
+       cycle, on the derivative's RTL as on release 1.5's
+   * - SRAM power for the IR analysis
+     - 3.0 mW for each 256x256, 1.0 mW for the 64x256
+   * - Own bars
+     - as release 1.5: SLVT at most 28 % of cells, scripted registers
+       within 1 um of their sites, skew 40 ps, insertion 350 ps, SRAM lead
+       30 ps at FF, spare groups on the 36 um grid, every flip-flop on the
+       chains
+
+16.2 Memory words
+-----------------
+
+The ring keeps three slots of one symbol each. A ring word holds four bins
+of both antennas, so a symbol of 612 bins takes 153 words and the ring 459
+of the 512. The table gives each word's place and layout.
+
+.. list-table:: Words of the derivative's SRAMs
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``u_ring_bank0``, ``u_ring_bank1``
+     - 256 x 256
+     - bin ``b`` of slot ``s`` lies in word ``w = 153*s + (b >> 2)``, in
+       bank ``w mod 2`` at row ``w >> 1``; bin position ``p = b mod 4``
+       holds bits ``64p+63:64p`` as {ant1 Q, ant1 I, ant0 Q, ant0 I}
+   * - ``u_tone``
+     - 256 x 256
+     - word ``m`` (200 used) holds ``H[s][m]`` of both antennas, antenna
+       ``a`` in bits ``128a+127:128a`` and cell-port ``q`` of it in bits
+       ``32q+31:32q`` of that half as {Q, I}
+   * - ``u_delay_profile``
+     - 64 x 256
+     - as section 5
+
+The slots start at words 0, 153 and 306, each a whole number of words, so
+no word holds bins of two symbols, and a slot wrap from 2 back to 0 falls
+between words. The bank is always ``w mod 2`` of the word, never a toggle.
+Since 153 is odd, the first bin of a symbol (position 0 of the slot's first
+word) and bin 611 (position 3 of its last word) both lie in bank
+``s mod 2``, and at the wrap words 458 and 0 both lie in bank 0. Rows 230
+to 255 of bank 0, 229 to 255 of bank 1 and 200 to 255 of the tone RAM are
+never written. Every bit of a used word is written, because every write is a
+whole word. Antenna 0's write of a tone word leaves its upper half zero
+until antenna 1's write fills it.
+
+16.3 Access schedule
+--------------------
+
+The phases of section 4 keep their order and length. The estimator takes
+its observations from the input stage as the bins arrive, not from the
+ring, so the ring serves the input writer, the canceller and the drain, and
+the tone RAM the estimator's response writes and the resampler's reads.
+The table gives each access per bank against release 1.5's.
+
+.. list-table:: Accesses by phase
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Access
+     - Release 1.5 (four ring banks, two tone RAMs)
+     - Release 1.6 (two ring banks, one tone RAM)
+   * - Input writer
+     - one write of two bins each second accepted bin, banks in turn:
+       at most one write in 8 cycles to a bank
+     - one write of four bins each fourth accepted bin, banks in turn:
+       at most one write in 8 cycles to a bank, but two in 4 cycles to
+       bank 0 at the wrap from word 458 to word 0
+   * - Canceller reads and write-backs
+     - two of each per group of four bins, one group in about 28 cycles
+       of a pass
+     - one of each per group, the group being one word
+   * - Drain reads
+     - one of two bins a cycle while an entry of four is free
+     - one of four bins a cycle while an entry of three is free
+   * - Response writes
+     - 200 writes to each antenna's RAM, 24 cycles apart
+     - 200 writes for antenna 0, then for each antenna 1 response a read
+       and a write three cycles later, 24 cycles apart
+   * - Resampler tone reads
+     - at most one in 4 cycles, from the pass's antenna's RAM
+     - at most one in 4 cycles, the pass's antenna's half of the word
+
+A ring bank takes one request a cycle. The grant order is release 1.5's:
+the canceller's write-back, which is never refused, then the input writer,
+the drain and the canceller's read. With two banks, requests of the same
+parity collide where release 1.5 had four banks to spread them over. A
+request waits while requests ahead of it in the grant order hold its own
+bank. The write-back comes at most once a cycle in a burst of two and
+then not for about 28 cycles, and the input writer writes at most once in
+four cycles, so the input writer waits one cycle at most, the drain two
+and the canceller's read three. The input writer waits with its fourth
+bin at the head of the input queue, the drain with an entry free, and the
+canceller with its entry queued. At the start of a symbol the drain reads
+three words in consecutive cycles. When the next pair's bins arrive while
+a pair drains and is cancelled, all three run together on the two banks.
+In the bench runs the longest waits were one cycle for the input writer
+and the drain and two for the canceller's read (``make m256-grants``).
+
+The macro has no write mask, so every write is a whole word. The input
+writer keeps the first three bins of a word in registers and writes the
+word with its fourth. The tag check passes a symbol's bins only in order
+from bin 0, so the held bins always belong to the word that the fourth
+completes. A symbol cut short by a tag error is dropped and its slot taken
+again, so its held bins are never written, and after a reset the next
+symbol's bins overwrite them. The canceller collects the four sums of a word, reads
+the word, replaces the pass's antenna's half of each bin and writes it
+back, so the other antenna's bins are written back unchanged. The
+estimator writes all of antenna 0's responses before antenna 1's, so
+antenna 0's writes store the word with its upper half zero, and each
+antenna 1 write reads the word, waits for the wrapper's read register and
+writes both halves three cycles later. Responses come 24 cycles apart, and
+the resampler starts after the last one, so the tone RAM sees no other
+request in between. A read still returns its data in cycle 3, as in
+section 5.
+
+The ports keep release 1.5's timing where every control decision that
+reaches them is taken as release 1.5 takes it. The canceller's last
+write-back of a pair follows the last sum by the same four cycles when its
+read is granted at once. The drain reads words of four bins and runs up to
+four bins ahead of release 1.5's drain, which read pairs of bins into four
+entries. Its pace counts release 1.5's pair reads from the bins leaving the
+output register: ``drain_busy``, the start of the next drain, the release
+of a slot and the input writer's wait at each odd bin follow the pace. A
+word is written only when the pace has passed its last pair and the drain
+has read it, so the drain's own refusals never reach the ports while its
+reads stay ahead of the pace. The resampler's first tone read comes six
+cycles after the estimator's last response write, as in release 1.5, and
+three cycles after that response's merged write, so the tone RAM never
+takes two requests in one cycle.
+
+The port traces of every bench run are equal on the two RTL copies, and
+the bench runs refuse ring requests of every kind in both releases (run
+``m256-grants``). Differences remain possible in the cases below, which
+arise only from the bank arbitration or the whole-word write-back, and
+none of which occurred in a bench run.
+
+.. list-table:: Port differences that remain possible
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Effect at the ports
+   * - The drain's first read of a symbol is refused (its entries are
+       empty, so it has no lead)
+     - the symbol's first bin leaves one cycle later than in release 1.5
+   * - The canceller's read of a pair's last word is refused
+     - the pair's cancellation ends a cycle later, which moves its drain
+       and may move ``in_ready`` at the next pair's first bin
+   * - The input writer is refused where release 1.5's writer was not
+       (or the reverse)
+     - the word's fourth bin stays a cycle longer at the head of the input
+       queue, which moves ``in_ready`` when the queue is full
+   * - Release 1.5's drain lost a read grant, which the pace does not
+       count
+     - the pace runs a cycle ahead of release 1.5's reads
+   * - A component of bin 0 or 1 of a word clips
+     - STATUS bit 4 is set with the word's write-back, two cycles after
+       release 1.5 set it with the write-back of the word's first pair,
+       since the sums of bins 1 and 3 come two cycles apart
+
+16.4 Pin faces
+--------------
+
+Each 256x256 has 523 signal pins on its west edge (east when mirrored) on
+M4: 256 read-data pins from 0.048 um and 256 write-data pins from 39.744 um
+at a pitch of 0.144 um, then the address, enables and clock near the top.
+The 256x128 had 267 pins at 0.288 um, and the 64x256 has 521 at 0.048 um,
+so the new face is twice as dense as the old ring faces and a third as
+dense as the delay profile's. A data pin takes every third 48 nm M4 track
+at the face. The bit-slice stage places each read register on its pin's
+row, two flip-flops to a row, so a read pin reaches its register on M4 at
+its own height, and the placer puts the write-data registers in the rows
+beside the write pins. The two columns of one face need about 4 um.
+The macros obstruct M1 to M4 only, so the buses between the stream bay
+and the channel cross ring bank 0 on M5 to M7: on M6, the east-west layer
+above the macro, 84 um hold about 1,300 tracks for about 600 signals. The
+global route of the trials (section 16.5 and the run record) judged the
+faces: no gcell at a 256x256 face exceeded the router's adjusted capacity
+in candidates a and c.
+
+16.5 Floorplan
+--------------
+
+The data flow runs west to east as in section 15.5. Every SRAM stands
+upright against the core's north edge with a 1 um keep-out, the 84 um
+macros at y = 15.360 um and the 64x256 at y = 52.560 um, above a band of
+13.28 um of full-length rows below the keep-outs. The stream bay stays under release 1.5's
+stream pins, x = 189.360 to 205.360 um. Three candidates, which differ in
+where the 256x256 macros stand and which way their pins look, were drawn
+for the trials.
+
+.. list-table:: Floorplan candidates
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Plan
+     - SRAMs and channels
+   * - a
+     - tone RAM west of the resampler bay with its pins east; ring banks
+       east of the stream bay facing each other across a shared channel
+       of 25.38 um of rows between keep-outs
+   * - b
+     - as a, but both ring banks face west: bank 0's pins open on a stream
+       bay widened to 28.19 um, bank 1's on a 12.19 um channel behind
+       bank 0
+   * - c
+     - as a, but the tone RAM stands east of the resampler bay with its
+       pins west, between the resampler and the stream bay
+
+The zones of candidate a, which the trials chose, are given below.
+
+.. list-table:: Zones of the memory derivative
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Zone
+     - Width (um)
+     - Contents
+   * - control
+     - 10.00
+     - registers, sequencer, west pin buffers
+   * - delay
+     - 35.25
+     - ``u_delay_profile`` at x = 12.096 um, MY, pins east
+   * - estimator
+     - 40.00
+     - MAC lanes and the delay-profile register blocks
+   * - tone
+     - 35.25
+     - ``u_tone`` at x = 87.318 um, MY, pins east; its read registers stand
+       beside the pins, in the resampler zone
+   * - resampler
+     - 67.78
+     - tone window and the four resampler lanes
+   * - stream
+     - 16.00
+     - input stage, canceller and output stage under the stream pins
+   * - ring_a
+     - 94.88
+     - ``u_ring_bank0`` at x = 206.334 um, MY, and ``u_ring_bank1`` flush
+       with the east edge at x = 266.990 um, R0, facing each other across
+       the channel of their read and write-data registers
+
+The estimator writes the tone RAM once in 24 cycles and the resampler reads
+it every fourth cycle, so the tone RAM faces the resampler, as tone RAM 0
+did. The ring banks take the place of release 1.5's two ring pairs, and
+their shared channel is as wide as release 1.5's two ring channels and
+the stream bay's loss together. Candidate b brings ring bank 0's face to
+the stream logic at the cost of crowding the stream bay with one bank's
+registers, and candidate c shortens the resampler's reads at the cost of
+the estimator's write wires across the resampler bay.
+
+16.6 Power grid and IR drop
+---------------------------
+
+The grid is release 1.5's, with the same straps at the same places: 41 M9
+straps on VDD and 42 on VSS, fed at both ends. The limits state each
+256x256 at 3.0 mW, twice the 256x128's 1.5 mW, so the ring and tone RAMs
+draw 9.0 mW as release 1.5's six 256x128 did, and the delay profile
+1.0 mW. These are stated figures, not the macros' own, since the SRAM
+views are typical-only. A 256x256 spans 33.25 um, about 4.6 strap
+pitches of 7.2 um, and draws its 3.0 mW through them, about 0.65 mW a
+strap, as a 256x128 drew 1.5 mW through 2.3. The drop is therefore expected
+near release 1.5's 0.36 % on VDD and 0.30 % on VSS, with its worst spot
+beside a ring bank, against the limit of 2 %.
+
+16.7 Clocks, hold and scan
+--------------------------
+
+The clock targets of section 13.6 hold. Four SRAM clock pins take taps in
+place of seven, each behind its wrapper's gate (``ICGx4``). The tap search
+of section 13.6 moves each tap up the tree until its lead meets 36 ps at FF
+and 55 ps at SS, so the least lead is expected between release 1.5's 33 ps
+and that target, and a longer lead than needed is not sought, since it
+takes from the read hold at FF and the request setup at SS. The 256x256
+returns its read data 218 ps after the clock edge and asks 13 ps of setup
+and hold of every input in its typical view, like the 256x128, and its clock
+pin loads 25 fF. Hold at FF keeps the 8 ps of uncertainty and the flow's
+margin.
+
+The canceller collects the sums of a word by bin position and pushes the
+word with its fourth bin, so any lane count that delivers the sums of a pass
+in bin order fills words the same way; ``RESAMPLE_LANES`` stays 4 (section
+7), one group to a word.
+
+The derivative has 853 more flip-flops than release 1.5 (15,053 after
+synthesis): the writer's three bins (192), the drain's third word entry and
+wider entries (256), the canceller's wider word, result and staging (about
+400) and the tone merge register (136), less the canceller's narrower
+queue. The chains are stitched by location as before: 15 chains of 994 or
+995 flip-flops on ``core_clk`` and one on ``axi_clk``.
+
+The pair drains in 27,618 cycles of its last input bin, as measured by the
+bench, as in release 1.5, against the limit of 32,000.
+
+16.8 Spare cells
+----------------
+
+The groups of section 15.8 stand on the same grid: 24 groups of 13 cells
+and a tie. Groups whose point falls in an SRAM keep-out move to the nearest
+free rows. The farthest core site from a group is given by the spare check
+of the run record.
+
+16.9 Area budget
+----------------
+
+The table gives release 1.5's layout against the derivative's plan. The
+logic grows by the flip-flops of section 16.7 and their multiplexers, by
+260.6 um2 at synthesis, and three macros fewer free 558.4 um2 of keep-outs,
+so the free rows grow by 606.2 um2. The measured figures are in the run
+record.
+
+.. list-table:: Area budget of the memory derivative
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item (um2)
+     - Release 1.5 layout
+     - Release 1.6 plan
+   * - Core
+     - 29,401.4
+     - 29,401.4
+   * - SRAMs
+     - 9,983.0
+     - 9,935.1
+   * - SRAMs with 1 um keep-outs
+     - 11,147.1
+     - 10,588.7
+   * - Free rows
+     - 18,206.5
+     - 18,812.7
+   * - Synthesized logic
+     - 9,261.9
+     - 9,522.5
+   * - Cells without fill
+     - 11,171.5
+     - 11,450
+   * - Cells over free rows
+     - 61.4 %
+     - 60.9 %
+   * - Cells and SRAMs over the core
+     - 72.0 %
+     - 72.7 %

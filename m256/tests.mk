@@ -101,3 +101,12 @@ m256-ci: m256-source m256-constraints
 	$(SIGNOFF) run $(M6_CONFIG) --only lock,design,bench -j $(THREADS) --out $(M6_BUILD)/signoff/bench && \
 	$(MAKE) --no-print-directory m256-unit m256-tests m256-trace; status=$$?; \
 	echo "m256-ci: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# ----------------------------------------------------------------------------
+# Ring grants
+# ----------------------------------------------------------------------------
+# Refused ring requests and the tone RAM's gap before the first resampler
+# read, in every bench run of release 1.5's copy and the derivative's; a
+# measurement for the record, not a check
+m256-grants: m256-source compact-source
+	@$(M6)/tests/run_grants.sh $(CP_SOURCE) $(M6_SOURCE) $(M6_BUILD)/grants

@@ -53,6 +53,12 @@ model = ["m256/fakeram7_256x256.v"]
 name  = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
 
+# Release 1.5's 256x128 stands in the frozen check's start alone, whose DEF
+# can't be read without its view.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
