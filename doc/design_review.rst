@@ -750,7 +750,8 @@ for the flow's figures, ``m256-grants`` for the grant counts).
        runs refuse the drain 1,744 times, the canceller's read 68 times
        and the input writer 4 times, with no refusal of a drain's first
        read. No directed case sweeps the arrival phase against those
-       grants, so the listed cases stay open.
+       grants, so the listed cases stay open as the project's open item
+       ``m256_port_arbitration``.
    * - M6-2
      - At the wrap from slot 2 to slot 0, words 458 and 0 both lie in bank
        0, so "banks in turn" is false there, and a toggled bank bit would

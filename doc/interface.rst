@@ -304,6 +304,12 @@ leaves it. Where a clip and a clearing write take effect in the same
 ``core_clk`` cycle, the flag stays set, as bits 2 and 3 do. The core reset
 clears the flag. The AXI reset alone leaves it unchanged.
 
+From release 1.6 on the canceller writes back four bins of a word at once,
+so a clip in the first two bins of a word sets the flag two ``core_clk``
+cycles later than in releases 1.1 to 1.5, with the write-back of the word's
+last two bins. The guarantee above is unchanged, since the bin still leaves
+after its write-back.
+
 4.2 Pair-done flag
 ------------------
 
