@@ -45,3 +45,9 @@ compact-a1,release 1.4 RTL in compact floorplan a,GDS,46.4,0.0,8.5,0,0,20743,255
 compact-first,release 1.4 RTL in compact floorplan a,GDS signed off but the record,53.3,0.0,10.4,0,0,20743,,,0,68825,0.0,compact.rst
 compact-signoff,release 1.4 RTL in compact floorplan a,GDS signed off,53.3,0.0,10.4,0,0,20743,,,0,68825,0.0,compact.rst
 compact-release,release 1.4 RTL in compact floorplan a,GDS signed off,53.3,0.0,10.4,0,0,20743,,,0,68825,0.0,compact.rst
+m256-trial-a,release 1.5 RTL with the 256x256 patch in floorplan a,global route,36.7,0.0,10.2,0,,21073,227.1,,0,69171,0.0,m256.rst
+m256-trial-b,release 1.5 RTL with the 256x256 patch in floorplan b,global route,33.7,0.0,10.4,0,,21105,243.0,,0,70284,0.0,m256.rst
+m256-trial-c,release 1.5 RTL with the 256x256 patch in floorplan c,global route,33.0,0.0,10.4,0,,21016,221.5,,0,68749,0.0,m256.rst
+m256-a1,release 1.5 RTL with the 256x256 patch in floorplan a,GDS,46.2,0.0,9.7,0,0,21456,224.9,,0,69171,0.3,m256.rst
+m256-first,release 1.5 RTL with the 256x256 patch in floorplan a,GDS signed off but the frozen check,57.8,0.0,5.4,0,0,21456,,,0,69171,0.3,m256.rst
+m256-signoff,release 1.5 RTL with the 256x256 patch in floorplan a,GDS signed off,57.8,0.0,5.4,0,0,21456,,,0,69171,0.3,m256.rst

@@ -83,3 +83,17 @@ charoite_cic_lp,setup_slack_ns,0.041508
 charoite_cic_lp,synth_cells,59803
 charoite_cic_lp,timed_endpoints,73528
 charoite_cic_lp,wire_length_um,498127
+charoite_cic_m256,bench_cycles,441595
+charoite_cic_m256,bench_pair_drain_cycles,27618
+charoite_cic_m256,cell_area_um2,11417.5
+charoite_cic_m256,core_area_um2,29401.4
+charoite_cic_m256,die_area_um2,30264.6
+charoite_cic_m256,excepted_endpoints,0
+charoite_cic_m256,exceptions,1
+charoite_cic_m256,hold_slack_ns,0.005385
+charoite_cic_m256,period_ns,1
+charoite_cic_m256,power_mw,21.6698
+charoite_cic_m256,setup_slack_ns,0.057848
+charoite_cic_m256,synth_cells,61150
+charoite_cic_m256,timed_endpoints,77748
+charoite_cic_m256,wire_length_um,450912
