@@ -51,3 +51,4 @@ m256-trial-c,release 1.5 RTL with the 256x256 patch in floorplan c,global route,
 m256-a1,release 1.5 RTL with the 256x256 patch in floorplan a,GDS,46.2,0.0,9.7,0,0,21456,224.9,,0,69171,0.3,m256.rst
 m256-first,release 1.5 RTL with the 256x256 patch in floorplan a,GDS signed off but the frozen check,57.8,0.0,5.4,0,0,21456,,,0,69171,0.3,m256.rst
 m256-signoff,release 1.5 RTL with the 256x256 patch in floorplan a,GDS signed off,57.8,0.0,5.4,0,0,21456,,,0,69171,0.3,m256.rst
+m256-release,release 1.5 RTL with the 256x256 patch in floorplan a,GDS signed off,57.8,0.0,5.4,0,0,21456,,,0,69171,0.3,m256.rst
