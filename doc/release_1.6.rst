@@ -73,7 +73,8 @@ the derivative, its views and own checks and the whole sign-off.
 derivative's lock, design and bench checks, ECO 2's unit testbenches on its
 RTL, the model and memory-map tests and the port trace comparison, after
 the compact base's in the same job. ``make ci`` passed on a clean
-checkout of ``b2cefbb`` with an empty home folder in 665 s.
+checkout of ``b2cefbb`` with an empty home folder in 665 s, and on one of
+``a6c3cff`` in 890 s.
 
 3 Figures
 =========

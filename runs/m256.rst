@@ -492,7 +492,9 @@ CI (``.ci/run``, ``make ci THREADS=4``) on a clean checkout of ``b2cefbb``
 with an empty home folder passed in 665 s. The derivative's part
 (``make m256-ci``: lock, design and bench of its configuration, ECO 2's
 unit testbenches, the model and memory-map tests and the port trace
-comparison) took 48 s after the compact base's in the same job.
+comparison) took 48 s after the compact base's in the same job. CI on a
+clean checkout of ``a6c3cff``, whose changes since ``b2cefbb`` are records
+and documents, passed in 890 s, with 80 s in the derivative's part.
 
 12 Left unchecked
 =================
