@@ -99,6 +99,7 @@ include lp_base/base.mk
 include eco/eco2_pair_done/eco.mk
 include compact/compact.mk
 include m256/m256.mk
+include ew/ew.mk
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -209,10 +210,11 @@ ci:
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory eco1-function
 	$(MAKE) --no-print-directory g1200-lock
-	$(MAKE) --no-print-directory lp-source compact-source m256-source m256-constraints
+	$(MAKE) --no-print-directory lp-source compact-source m256-source m256-constraints ew-source
 	@{ $(MAKE) --no-print-directory lp-ci; first=$$?; $(MAKE) --no-print-directory eco2-ci; second=$$?; \
-	    $(MAKE) --no-print-directory compact-ci; third=$$?; $(MAKE) --no-print-directory m256-ci; \
-	    exit $$(( first | second | third | $$? )); } > $(BUILD)/later_ci.log 2>&1 & \
+	    $(MAKE) --no-print-directory compact-ci; third=$$?; $(MAKE) --no-print-directory m256-ci; fourth=$$?; \
+	    $(MAKE) --no-print-directory ew-ci; \
+	    exit $$(( first | second | third | fourth | $$? )); } > $(BUILD)/later_ci.log 2>&1 & \
 	later=$$!; \
 	$(MAKE) --no-print-directory ci-flow; status=$$?; \
 	wait $$later || status=1; \

@@ -1,0 +1,243 @@
+# ============================================================================
+# ew.mk
+# The east-west derivative, release 1.7
+# ============================================================================
+# Release 1.6's design, its source as m256-source writes it and no patch,
+# laid out anew in a 2:1 slot whose stream enters on the west edge and
+# leaves on the east. The layout runs the 1.0 rules in sub-makes with the
+# derivative's folders and settings, release 1.6's constraints and SRAM
+# masters, and its own stage scripts for the macros and pins.
+
+EW            = ew
+EW_BUILD      = $(BUILD)/ew
+EW_SOURCE     = $(EW_BUILD)/source
+EW_SYNTH      = $(EW_BUILD)/synth
+EW_PLACE      = $(EW_BUILD)/place
+EW_FINAL      = $(EW_BUILD)/final
+EW_HANDOFF    = $(EW_BUILD)/handoff
+EW_VIEWS      = $(EW_BUILD)/views
+EW_CONFIG     = signoff/$(DESIGN)_ew.toml
+EW_NAME       = $(DESIGN)_1.7
+EW_LIBRARY    = $(DESIGN)_1_7
+EW_PLANS      = a b c
+EW_ROUTED     = a c
+EW_MODELS     = $(CURDIR)/$(EW_SOURCE)/tb/macros/fakeram7_256x256.v $(CURDIR)/tb/macros/fakeram7_64x256.v
+
+EW_MAKE = $(MAKE) --no-print-directory RTL_LIST=$(EW_SOURCE)/rtl/files.f GRADE_SETTINGS=$(EW)/settings.tcl \
+    SYNTH_DIR=$(EW_SYNTH) PLACE_DIR=$(EW_PLACE) FINAL_DIR=$(EW_FINAL) HANDOFF_DIR=$(EW_HANDOFF) \
+    SIGNOFF_CONFIG=$(EW_CONFIG) SIGNOFF_DIR=$(EW_BUILD)/signoff/full CHECK_DIR=$(EW_BUILD)/checks \
+    FUNC_SDC=$(M6_SDC)/func.sdc SHIFT_SDC=$(M6_SDC)/scan_shift.sdc SRAM_MACROS="$(M6_SRAMS)" \
+    GDS_LEFS="$(M6_LEFS)" SRAM_MODELS="$(EW_MODELS)" \
+    script_2_macros=../$(EW)/macros script_3_pins=../$(EW)/pins script_6_bitslice=../$(M6)/bitslice \
+    CHECK_FLOORPLAN="$(VIEWER) -no_init -exit $(EW)/check_floorplan.tcl" \
+    STAGE_KEY_INPUTS="$(M6)/derive.tcl $(M6)/settings.tcl $(M6)/bitslice.tcl $(CP)/settings.tcl $(LP)/settings.tcl \
+        flow/macros.tcl flow/pins.tcl flow/bitslice.tcl"
+
+.PHONY: ew-source ew-synth ew-netlist ew-place ew-final ew-trials ew-routed
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# Release 1.6's copy as it stands, with its paths pointed at the
+# derivative's own
+$(EW_BUILD)/source.key: FORCE $(M6_SOURCE)/design.json
+	$(call write_key,sha256sum $(EW)/ew.mk $(M6_BUILD)/source.key)
+
+$(EW_SOURCE)/design.json: $(EW_BUILD)/source.key
+	@rm -rf $(EW_SOURCE) && mkdir -p $(EW_SOURCE)
+	@cp -r $(addprefix $(M6_SOURCE)/,$(ECO1_COPIED)) $(EW_SOURCE)/
+	@sed -i 's#$(M6_SOURCE)/#$(EW_SOURCE)/#g' $(EW_SOURCE)/rtl/files.f $(EW_SOURCE)/design.json \
+	    $(EW_SOURCE)/tb/charoite_cic_tb.sv
+	@if grep -r -l '$(M6_SOURCE)/' $(EW_SOURCE)/rtl/files.f $(EW_SOURCE)/design.json $(EW_SOURCE)/tb; then \
+	    echo "ew: paths into release 1.6's copy remain"; exit 1; fi
+	@echo "ew: sources in $(EW_SOURCE)"
+
+ew-source: $(EW_SOURCE)/design.json
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+ew-synth: ew-source m256-constraints
+	@$(EW_MAKE) synth
+
+# The derivative's netlist must equal release 1.6's, and a netlist with one
+# cell changed must be refused.
+EW_COMPARE = $(EW)/compare_netlist.sh $(M6_SYNTH)/$(DESIGN).v $(EW_SYNTH)/$(DESIGN).v
+
+ew-netlist: ew-synth m256-synth
+	@$(EW_COMPARE)
+	@$(EW_COMPARE) --break > $(EW_BUILD)/netlist_broken.log 2>&1; status=$$?; \
+	grep -m 1 '^FAIL' $(EW_BUILD)/netlist_broken.log; \
+	if [ $$status -eq 1 ]; then echo "ew-netlist: changed netlist refused"; \
+	else echo "ew-netlist: changed netlist not caught"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+ew-place: ew-synth
+	@$(EW_MAKE) place
+
+ew-final: ew-place
+	@$(EW_MAKE) final
+	@sha256sum $(EW_FINAL)/$(DESIGN).def
+
+# Floorplan trials: each candidate through the tree and global routing in a
+# folder of its own, side by side, judged before any detailed routing
+EW_TRIAL = $(EW_MAKE) PLACE_DIR=$(EW_BUILD)/trial_$(1) $(EW_BUILD)/trial_$(1)/12_global_route.odb \
+    $(EW_BUILD)/trial_$(1)/reports/congestion.rpt check-floorplan
+
+ew-trial-%: ew-synth
+	@EW_PLAN=$* $(call EW_TRIAL,$*)
+
+ew-trials: ew-synth
+	@mkdir -p $(EW_BUILD)
+	@pids=; for plan in $(EW_PLANS); do \
+	    EW_PLAN=$$plan $(call EW_TRIAL,$$plan) > $(EW_BUILD)/trial_$$plan.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for plan in $(EW_PLANS); do echo "trial $$plan:"; grep -E '^(check|FAIL|PASS)|Error' $(EW_BUILD)/trial_$$plan.log; done; \
+	exit $$status
+
+# The two best candidates routed in full from their trial folders: detailed
+# routing, the ECO stage, fill and GDS
+EW_ATTEMPT = $(EW_MAKE) PLACE_DIR=$(EW_BUILD)/trial_$(1) FINAL_DIR=$(EW_BUILD)/routed_$(1) final
+
+ew-routed-%: ew-synth
+	@EW_PLAN=$* $(call EW_ATTEMPT,$*)
+
+ew-routed: ew-synth
+	@pids=; for plan in $(EW_ROUTED); do \
+	    EW_PLAN=$$plan $(call EW_ATTEMPT,$$plan) > $(EW_BUILD)/routed_$$plan.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for plan in $(EW_ROUTED); do echo "routed $$plan:"; tail -3 $(EW_BUILD)/routed_$$plan.log; done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures and tables
+# ----------------------------------------------------------------------------
+# Final layout by unit with the spare cells marked, and the threshold mix
+$(EW_BUILD)/units.png: $(EW_FINAL)/$(DESIGN).def $(M6)/unit_map.tcl
+	@DEF=$< SITES=$(EW_PLACE)/bitslice_sites.tsv PICTURE=$@ MIX=$(EW_BUILD)/vt_mix.rpt SPARES='spare_*' \
+	    GRADE_SETTINGS=$(EW)/settings.tcl $(VIEWER) -no_init -exit $(M6)/unit_map.tcl > $(EW_BUILD)/units.log 2>&1 \
+	    || { tail -20 $(EW_BUILD)/units.log; exit 1; }
+	@cat $(EW_BUILD)/vt_mix.rpt
+
+# Gcells over the router's adjusted capacity at global routing, over the SRAMs
+$(EW_BUILD)/congestion.png: $(EW_PLACE)/12_global_route.odb $(CP)/congestion_map.py
+	@python3 $(CP)/congestion_map.py --def $(EW_PLACE)/12_global_route.def \
+	    --report $(EW_PLACE)/reports/global_route_congestion.rpt --lef $(filter %fakeram7_256x256.lef %fakeram7_64x256.lef,$(M6_LEFS)) \
+	    --png $@
+
+ew-picture: ew-final
+	@$(MAKE) --no-print-directory $(EW_BUILD)/units.png $(EW_BUILD)/congestion.png
+	@$(EW_MAKE) $(EW_FINAL)/routed.png
+
+# Area budget of release 1.6 and of the derivative, each by its own zones
+ew-area: ew-final m256-final
+	@mkdir -p $(EW_BUILD)/area
+	@zones=$$(FLOW_HOME=$(FLOW_HOME) tclsh $(M6)/zones.tcl) && \
+	python3 $(M6)/area_table.py $(M6_FINAL)/$(DESIGN).def --lef $(M6_AREA_LEFS) --zones $$zones \
+	    > $(EW_BUILD)/area/release_1.6.rpt
+	@zones=$$(FLOW_HOME=$(FLOW_HOME) tclsh $(EW)/zones.tcl) && \
+	python3 $(M6)/area_table.py $(EW_FINAL)/$(DESIGN).def --lef $(M6_AREA_LEFS) --zones $$zones \
+	    > $(EW_BUILD)/area/release_1.7.rpt
+	@echo "ew-area: $(EW_BUILD)/area/release_1.6.rpt, release_1.7.rpt"
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The hand-off views under release 1.7's names. The abstract lists its pins
+# in release 1.6's order, and each Liberty view gets a library name of its
+# own.
+ew-handoff: ew-final
+	@$(EW_MAKE) handoff
+	@mkdir -p $(EW_VIEWS)
+	@python3 $(ECO2)/lef_order.py $(EW_HANDOFF)/$(DESIGN).lef $(VIEWS_DIR)/$(M6_NAME).lef $(EW_VIEWS)/$(EW_NAME).lef
+	@for corner in $(CORNERS); do \
+	    sed -e "s/^library ($(DESIGN)_$$corner)/library ($(EW_LIBRARY)_$$corner)/" \
+	        -e "s/^ \* $(DESIGN)_$$corner.lib$$/ * $(EW_NAME)_$$corner.lib/" \
+	        -e "s/Generated by make handoff/Generated by make ew-handoff/" \
+	        $(EW_HANDOFF)/$(DESIGN)_$$corner.lib > $(EW_VIEWS)/$(EW_NAME)_$$corner.lib; \
+	    grep -q "^library ($(EW_LIBRARY)_$$corner)" $(EW_VIEWS)/$(EW_NAME)_$$corner.lib \
+	        || { echo "ew: no library line in the $$corner view"; exit 1; }; \
+	done
+
+ew-views: ew-handoff
+	@cp $(EW_VIEWS)/$(EW_NAME).lef $(EW_VIEWS)/$(EW_NAME)_*.lib $(VIEWS_DIR)/
+	@echo "ew: views/$(EW_NAME)* renewed"
+
+# Pin table of the hand-off by edge, for the integration notes
+ew-pin-table: ew-final
+	@python3 scripts/pin_table.py $(EW_FINAL)/$(DESIGN).def > $(EW_BUILD)/pin_table.rst
+	@echo "ew-pin-table: $(EW_BUILD)/pin_table.rst"
+
+# ----------------------------------------------------------------------------
+# Checks and sign-off
+# ----------------------------------------------------------------------------
+# Outline, aspect and the pin plan, each with a bad copy refused: a pin
+# moved to the north edge, two bits swapped and a wider die
+EW_OUTLINE = python3 $(EW)/check_outline.py --def $(EW_FINAL)/$(DESIGN).def --released $(M6_FINAL)/$(DESIGN).def
+
+ew-outline: ew-final m256-final
+	@$(EW_OUTLINE)
+	@for damage in move order wide; do \
+	    $(EW_OUTLINE) --break $$damage > $(EW_BUILD)/outline_$$damage.log 2>&1; status=$$?; \
+	    grep FAIL $(EW_BUILD)/outline_$$damage.log | head -1; \
+	    if [ $$status -eq 1 ] && grep -q '^check \(pin_edges\|pin_order\|aspect\) *FAIL' $(EW_BUILD)/outline_$$damage.log; then \
+	        echo "ew-outline: bad copy ($$damage) refused"; \
+	    else echo "ew-outline: bad copy ($$damage) not caught"; exit 1; fi; \
+	done
+
+# Spare groups on their grid, with a dropped cell and a moved group refused
+ew-spares: ew-final
+	@python3 $(CP)/check_spares.py $(EW_FINAL)/$(DESIGN).def
+	@grep -h '^spare cells:' $(EW_PLACE)/9_placed.log
+	@for damage in drop move; do \
+	    python3 $(CP)/check_spares.py $(EW_FINAL)/$(DESIGN).def --break $$damage > $(EW_BUILD)/spares_$$damage.log 2>&1; \
+	    status=$$?; grep -m 1 '^FAIL' $(EW_BUILD)/spares_$$damage.log; \
+	    if [ $$status -eq 1 ]; then echo "ew-spares: bad copy ($$damage) refused"; \
+	    else echo "ew-spares: bad copy ($$damage) not caught"; exit 1; fi; \
+	done
+
+# The floorplan check reads the routed database before fill, whose
+# utilization and threshold mix it can judge, since fill counts as cells.
+# Its bad copy has one input pin moved to the north edge.
+EW_CHECK_FLOORPLAN = PLACE_DIR=$(EW_PLACE) GRADE_SETTINGS=$(EW)/settings.tcl $(VIEWER) -no_init -exit $(EW)/check_floorplan.tcl
+
+ew-floorplan: ew-final
+	@$(EW_CHECK_FLOORPLAN) DEF=$(EW_PLACE)/14_eco.def > $(EW_FINAL)/check_floorplan.log 2>&1; status=$$?; \
+	grep -E '^(check|FAIL|PASS)' $(EW_FINAL)/check_floorplan.log; exit $$status
+	@mkdir -p $(EW_BUILD)/checks
+	@python3 $(EW)/move_pin.py $(EW_PLACE)/14_eco.def in_data[0] north > $(EW_BUILD)/checks/moved_pin.def
+	@$(EW_CHECK_FLOORPLAN) DEF=$(EW_BUILD)/checks/moved_pin.def > $(EW_BUILD)/checks/moved_pin.log 2>&1; status=$$?; \
+	grep -E '^check pins' $(EW_BUILD)/checks/moved_pin.log; \
+	if [ $$status -ne 0 ] && grep -q -E '^check pins +FAIL' $(EW_BUILD)/checks/moved_pin.log; then \
+	    echo "ew-floorplan: pin moved to the north edge refused"; \
+	else echo "ew-floorplan: pin moved to the north edge not caught"; exit 1; fi
+
+ew-checks: ew-handoff ew-source ew-netlist
+	@status=0; \
+	$(MAKE) --no-print-directory ew-floorplan ew-outline ew-spares || status=1; \
+	for target in check-clocks check-sites check-views check-views-broken; do \
+	    $(EW_MAKE) $$target || status=1; \
+	done; \
+	$(EW_MAKE) xcheck CHECK_NETLIST=$(EW_FINAL)/$(DESIGN).v || status=1; \
+	$(EW_MAKE) scan-check CHECK_NETLIST=$(EW_FINAL)/$(DESIGN).v SCAN_CHAINS=$(EW_PLACE)/scan_chains.tsv \
+	    || status=1; \
+	$(MAKE) --no-print-directory ew-trace ew-trace-broken ew-unit ew-tests || status=1; \
+	exit $$status
+
+# Release 1.6's final DEF is the start of the frozen check, so it is built
+# too. Then the derivative, its views and own checks, and the whole
+# sign-off run with its record.
+EW_SIGNOFF_OPTIONS ?= --record
+
+ew-signoff: m256-final ew-checks
+	@status=0; \
+	sha256sum $(M6_FINAL)/$(DESIGN).def $(EW_FINAL)/$(DESIGN).def; \
+	$(SIGNOFF) run $(EW_CONFIG) -j 4 $(EW_SIGNOFF_OPTIONS) --out $(EW_BUILD)/signoff/full \
+	    > $(EW_BUILD)/signoff_full.log 2>&1 || status=1; \
+	tail -45 $(EW_BUILD)/signoff_full.log; \
+	echo "ew-signoff: exit $$status"; exit $$status
+
+include $(EW)/tests.mk
+-include $(EW)/directed.mk
