@@ -97,6 +97,13 @@ ew-trials: ew-synth
 	for plan in $(EW_PLANS); do echo "trial $$plan:"; grep -E '^(check|FAIL|PASS)|Error' $(EW_BUILD)/trial_$$plan.log; done; \
 	exit $$status
 
+# Port path slacks of a trial by edge, on its global routes
+ew-port-paths-%:
+	@EW_PLAN=$* PLACE_DIR=$(EW_BUILD)/trial_$* GRADE_SETTINGS=$(EW)/settings.tcl FUNC_SDC=$(M6_SDC)/func.sdc \
+	    SHIFT_SDC=$(M6_SDC)/scan_shift.sdc $(RUN_LAYOUT) $(EW)/port_paths.tcl > $(EW_BUILD)/trial_$*/port_paths.log 2>&1 \
+	    || { grep -v '^read ' $(EW_BUILD)/trial_$*/port_paths.log | tail -20; exit 1; }
+	@cat $(EW_BUILD)/trial_$*/reports/port_paths.rpt
+
 # The two best candidates routed in full from their trial folders: detailed
 # routing, the ECO stage, fill and GDS
 EW_ATTEMPT = $(EW_MAKE) PLACE_DIR=$(EW_BUILD)/trial_$(1) FINAL_DIR=$(EW_BUILD)/routed_$(1) final
@@ -201,14 +208,15 @@ ew-spares: ew-final
 # The floorplan check reads the routed database before fill, whose
 # utilization and threshold mix it can judge, since fill counts as cells.
 # Its bad copy has one input pin moved to the north edge.
-EW_CHECK_FLOORPLAN = PLACE_DIR=$(EW_PLACE) GRADE_SETTINGS=$(EW)/settings.tcl $(VIEWER) -no_init -exit $(EW)/check_floorplan.tcl
+EW_CHECK_FLOORPLAN = PLACE_DIR=$(EW_PLACE) GRADE_SETTINGS=$(EW)/settings.tcl DEF=$(1) \
+    $(VIEWER) -no_init -exit $(EW)/check_floorplan.tcl
 
 ew-floorplan: ew-final
-	@$(EW_CHECK_FLOORPLAN) DEF=$(EW_PLACE)/14_eco.def > $(EW_FINAL)/check_floorplan.log 2>&1; status=$$?; \
+	@$(call EW_CHECK_FLOORPLAN,$(EW_PLACE)/14_eco.def) > $(EW_FINAL)/check_floorplan.log 2>&1; status=$$?; \
 	grep -E '^(check|FAIL|PASS)' $(EW_FINAL)/check_floorplan.log; exit $$status
 	@mkdir -p $(EW_BUILD)/checks
 	@python3 $(EW)/move_pin.py $(EW_PLACE)/14_eco.def in_data[0] north > $(EW_BUILD)/checks/moved_pin.def
-	@$(EW_CHECK_FLOORPLAN) DEF=$(EW_BUILD)/checks/moved_pin.def > $(EW_BUILD)/checks/moved_pin.log 2>&1; status=$$?; \
+	@$(call EW_CHECK_FLOORPLAN,$(EW_BUILD)/checks/moved_pin.def) > $(EW_BUILD)/checks/moved_pin.log 2>&1; status=$$?; \
 	grep -E '^check pins' $(EW_BUILD)/checks/moved_pin.log; \
 	if [ $$status -ne 0 ] && grep -q -E '^check pins +FAIL' $(EW_BUILD)/checks/moved_pin.log; then \
 	    echo "ew-floorplan: pin moved to the north edge refused"; \
@@ -240,4 +248,4 @@ ew-signoff: m256-final ew-checks
 	echo "ew-signoff: exit $$status"; exit $$status
 
 include $(EW)/tests.mk
--include $(EW)/directed.mk
+include $(EW)/directed.mk
