@@ -49,7 +49,7 @@ set ew_plan_sites {
     b {u_delay_profile delay 1.00 MY u_tone tone 1.00 MY
        u_ring_bank0 ring_a 1.00 MY u_ring_bank1 ring_a 60.63 R0}
     c {u_delay_profile delay 1.00 MY u_tone tone 1.00 R0
-       u_ring_bank0 ring_a 1.00 MY u_ring_bank1 ring_a 60.63 R0}
+       u_ring_bank0 ring_a 1.00 MY u_ring_bank1 ring_a 60.00 R0}
 }
 set ew_plan_chosen c
 set ew_plan [expr {[info exists ::env(EW_PLAN)] && $::env(EW_PLAN) ne "" ? $::env(EW_PLAN) : $ew_plan_chosen}]
@@ -64,6 +64,9 @@ foreach {name width} [dict get $ew_plans $ew_plan] {
 if {abs($edge - [lindex $floorplan_core 2]) > 0.0005} {
     error "zones of plan $ew_plan end at $edge, not at the core's east edge"
 }
+# In c, ring bank 1 stands 0.63 um west of its place in a, so that the
+# spare group whose grid point falls inside it finds free rows within the
+# spare check's 20 um on the bank's east side.
 set macro_sites [dict get $ew_plan_sites $ew_plan]
 
 # Each SRAM's bottom edge stands four rows above the core's south edge, at
