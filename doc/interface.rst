@@ -308,7 +308,10 @@ From release 1.6 on the canceller writes back four bins of a word at once,
 so a clip in the first two bins of a word sets the flag two ``core_clk``
 cycles later than in releases 1.1 to 1.5, with the write-back of the word's
 last two bins. The guarantee above is unchanged, since the bin still leaves
-after its write-back.
+after its write-back. The directed clip case of release 1.7's tests reads
+STATUS in both cycles: release 1.6's RTL returns the flag clear where
+release 1.5's returns it set, and both return it set once the clipped bin
+has left.
 
 4.2 Pair-done flag
 ------------------

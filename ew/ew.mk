@@ -149,6 +149,23 @@ ew-area: ew-final m256-final
 	    > $(EW_BUILD)/area/release_1.7.rpt
 	@echo "ew-area: $(EW_BUILD)/area/release_1.6.rpt, release_1.7.rpt"
 
+# Worst paths of the final layout on a sign-off run's parasitics: the
+# project's report with the enable of every clock gate, and the slot's
+# long-distance classes, each corner in a session of its own
+EW_SPEF_DIR ?= $(EW_BUILD)/signoff/full/parasitics
+
+ew-paths:
+	@mkdir -p $(EW_BUILD)/worst
+	@for corner in SS FF; do \
+	    DEF=$(EW_FINAL)/$(DESIGN).def SPEF=$(EW_SPEF_DIR)/$$corner.spef CORNER=$$corner GRADE_SETTINGS=$(EW)/settings.tcl \
+	    ENDPOINTS=$(LP)/gate_enable_ends.txt $(VIEWER) -no_init -exit scripts/worst_paths.tcl \
+	        > $(EW_BUILD)/worst/$$corner.log 2>&1 || { grep -E '^(FAIL|Error)' $(EW_BUILD)/worst/$$corner.log; exit 1; }; \
+	    DEF=$(EW_FINAL)/$(DESIGN).def SPEF=$(EW_SPEF_DIR)/$$corner.spef CORNER=$$corner GRADE_SETTINGS=$(EW)/settings.tcl \
+	    $(VIEWER) -no_init -exit $(EW)/path_classes.tcl > $(EW_BUILD)/worst/classes_$$corner.log 2>&1 \
+	        || { grep -E '^(FAIL|Error)' $(EW_BUILD)/worst/classes_$$corner.log; exit 1; }; \
+	    echo "worst paths at $$corner: $(EW_BUILD)/worst/$$corner.log, classes_$$corner.log"; \
+	done
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

@@ -51,7 +51,7 @@ set ew_plan_sites {
     c {u_delay_profile delay 1.00 MY u_tone tone 1.00 R0
        u_ring_bank0 ring_a 1.00 MY u_ring_bank1 ring_a 60.00 R0}
 }
-set ew_plan_chosen c
+set ew_plan_chosen a
 set ew_plan [expr {[info exists ::env(EW_PLAN)] && $::env(EW_PLAN) ne "" ? $::env(EW_PLAN) : $ew_plan_chosen}]
 if {![dict exists $ew_plans $ew_plan]} { error "no east-west floorplan $ew_plan" }
 
