@@ -45,5 +45,10 @@ puts $handle [format "%-14s %12s %12s" ports "setup SS" "hold FF"]
 foreach {name side ports} $groups {
     puts $handle [format "%-14s %12.1f %12.1f" $name [worst func_ss max $side $ports] [worst func_ff min $side $ports]]
 }
+
+# Worst register paths beside them
+puts $handle "\nworst setup endpoints at SS"
+with_output_to_variable text {report_checks -scenes func_ss -path_delay max -group_path_count 5 -format end}
+puts $handle [string trim $text]
 close $handle
 puts "port paths: $place_dir/reports/port_paths.rpt"
