@@ -166,6 +166,45 @@ ew-paths:
 	    echo "worst paths at $$corner: $(EW_BUILD)/worst/$$corner.log, classes_$$corner.log"; \
 	done
 
+# Workload power by group, unit and SRAM of the derivative from its whole
+# sign-off run, with the units of its final layout; release 1.6's table is
+# runs/m256_power_1.6.rpt.
+EW_POWER_RUN ?= $(EW_BUILD)/signoff/full
+
+ew-power: ew-final
+	@test -f $(EW_POWER_RUN)/report.json || { echo "ew-power: no sign-off run in $(EW_POWER_RUN)"; exit 1; }
+	@mkdir -p $(EW_BUILD)/power
+	@DEF=$(EW_FINAL)/$(DESIGN).def PICTURE=$(EW_BUILD)/power/units.png LABELS=$(EW_BUILD)/power/labels.tsv SPARES='spare_*' \
+	    GRADE_SETTINGS=$(EW)/settings.tcl $(VIEWER) -no_init -exit $(M6)/unit_map.tcl > $(EW_BUILD)/power/labels.log 2>&1 \
+	    || { tail -20 $(EW_BUILD)/power/labels.log; exit 1; }
+	@python3 $(LP)/power_split.py --run $(EW_POWER_RUN) --labels $(EW_BUILD)/power/labels.tsv \
+	    --added fakeram7_256x256=3.0 fakeram7_64x256=1.0 --output runs/ew_power_1.7.rpt > /dev/null
+	@echo "ew-power: runs/ew_power_1.7.rpt"
+
+# Scan chains of release 1.6 and of the derivative: flip-flops and the
+# Manhattan wire from scan_in through the chain to scan_out
+ew-scan: ew-final m256-final
+	@python3 $(EW)/chain_length.py $(M6_FINAL)/$(DESIGN).def $(M6_PLACE)/scan_chains.tsv > $(EW_BUILD)/scan_1.6.rpt
+	@python3 $(EW)/chain_length.py $(EW_FINAL)/$(DESIGN).def $(EW_PLACE)/scan_chains.tsv > $(EW_BUILD)/scan_1.7.rpt
+	@echo "ew-scan: $(EW_BUILD)/scan_1.6.rpt, scan_1.7.rpt"; for file in $(EW_BUILD)/scan_1.6.rpt $(EW_BUILD)/scan_1.7.rpt; do tail -n 1 $$file; done
+
+# Two more draws of the rule deck on the final layout, and the windows of
+# each draw that reach a 256x256 pin face, the whole run's draw first
+EW_DRC_SEEDS = 2 3
+
+ew-drc-draws: ew-final
+	@for seed in $(EW_DRC_SEEDS); do \
+	    $(SIGNOFF) run $(EW_CONFIG) --only drc --seed $$seed -j 4 --out $(EW_BUILD)/signoff/drc_seed$$seed \
+	        > $(EW_BUILD)/drc_seed$$seed.log 2>&1 || { tail -5 $(EW_BUILD)/drc_seed$$seed.log; exit 1; }; \
+	    grep -E '^(PASS|FAIL) +drc' $(EW_BUILD)/drc_seed$$seed.log; \
+	done
+
+EW_DRC_RUN ?= $(EW_BUILD)/signoff/full
+
+ew-drc-windows:
+	@$${PYTHON_EXE:-python3} $(EW)/drc_windows.py $(EW_FINAL)/$(DESIGN).def $(EW_DRC_RUN)/drc \
+	    $(foreach seed,$(EW_DRC_SEEDS),$(EW_BUILD)/signoff/drc_seed$(seed)/drc)
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
