@@ -278,9 +278,29 @@ ew-floorplan: ew-final
 	    echo "ew-floorplan: pin moved to the north edge refused"; \
 	else echo "ew-floorplan: pin moved to the north edge not caught"; exit 1; fi
 
+# The clock check against a least SRAM lead of 40 ps, above the layout's,
+# and the site check against a site list with one register moved 2 um,
+# must each refuse the final layout.
+EW_CHECK_ENV = DEF=$(EW_FINAL)/$(DESIGN).def PLACE_DIR=$(EW_PLACE) FUNC_SDC=$(M6_SDC)/func.sdc \
+    SHIFT_SDC=$(M6_SDC)/scan_shift.sdc
+
+ew-clocks-sites-broken: ew-final
+	@mkdir -p $(EW_BUILD)/checks
+	@printf 'source $(EW)/settings.tcl\nset check_clock_sram_lead_ff 40.0\n' > $(EW_BUILD)/checks/lead_40.tcl
+	@$(EW_CHECK_ENV) GRADE_SETTINGS=$(EW_BUILD)/checks/lead_40.tcl $(CHECK_CLOCKS) > $(EW_BUILD)/checks/clocks_broken.log 2>&1; \
+	status=$$?; grep -E '^check sram_lead' $(EW_BUILD)/checks/clocks_broken.log; \
+	if [ $$status -ne 0 ] && grep -q -E '^check sram_lead +FAIL' $(EW_BUILD)/checks/clocks_broken.log; then \
+	    echo "ew-clocks-broken: lead below 40 ps refused"; else echo "ew-clocks-broken: not caught"; exit 1; fi
+	@awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$2 = sprintf("%.3f", $$2 + 2.0) } { print }' \
+	    $(EW_PLACE)/bitslice_sites.tsv > $(EW_BUILD)/checks/sites_moved.tsv
+	@$(EW_CHECK_ENV) SITES=$(EW_BUILD)/checks/sites_moved.tsv GRADE_SETTINGS=$(EW)/settings.tcl $(CHECK_SITES) \
+	    > $(EW_BUILD)/checks/sites_broken.log 2>&1; status=$$?; grep -E '^check' $(EW_BUILD)/checks/sites_broken.log; \
+	if [ $$status -ne 0 ] && grep -q -E '^check bitslice_sites +FAIL' $(EW_BUILD)/checks/sites_broken.log; then \
+	    echo "ew-sites-broken: register 2 um off its site refused"; else echo "ew-sites-broken: not caught"; exit 1; fi
+
 ew-checks: ew-handoff ew-source ew-netlist
 	@status=0; \
-	$(MAKE) --no-print-directory ew-floorplan ew-outline ew-spares || status=1; \
+	$(MAKE) --no-print-directory ew-floorplan ew-outline ew-spares ew-clocks-sites-broken || status=1; \
 	for target in check-clocks check-sites check-views check-views-broken; do \
 	    $(EW_MAKE) $$target || status=1; \
 	done; \
