@@ -52,3 +52,11 @@ m256-a1,release 1.5 RTL with the 256x256 patch in floorplan a,GDS,46.2,0.0,9.7,0
 m256-first,release 1.5 RTL with the 256x256 patch in floorplan a,GDS signed off but the frozen check,57.8,0.0,5.4,0,0,21456,,,0,69171,0.3,m256.rst
 m256-signoff,release 1.5 RTL with the 256x256 patch in floorplan a,GDS signed off,57.8,0.0,5.4,0,0,21456,,,0,69171,0.3,m256.rst
 m256-release,release 1.5 RTL with the 256x256 patch in floorplan a,GDS signed off,57.8,0.0,5.4,0,0,21456,,,0,69171,0.3,m256.rst
+ew-trial-a,release 1.6 RTL in east-west floorplan a,global route,26.7,0.0,10.0,0,,21107,241.2,,0,68809,0.4,ew.rst
+ew-trial-b,release 1.6 RTL in east-west floorplan b,global route,9.0,0.0,10.1,0,,20995,263.0,,0,69440,3.7,ew.rst
+ew-trial-c,release 1.6 RTL in east-west floorplan c,global route,34.1,0.0,10.1,0,,21073,262.5,,0,68549,0.0,ew.rst
+ew-a1,release 1.6 RTL in east-west floorplan a,GDS,28.2,0.0,8.4,0,0,21475,234.8,,0,68809,0.4,ew.rst
+ew-c1,release 1.6 RTL in east-west floorplan c,GDS but the spare check,32.4,0.0,8.9,0,0,21444,260.3,,0,68549,0.0,ew.rst
+ew-c2,release 1.6 RTL in east-west floorplan c with ring bank 1 moved west,GDS,13.8,0.0,9.1,0,0,21356,278.6,,0,68018,1.8,ew.rst
+ew-pre,release 1.6 RTL in east-west floorplan a,GDS with the layout checks of sign-off passed,38.4,0.0,7.9,0,0,21475,,,0,68809,0.4,ew.rst
+ew-signoff,release 1.6 RTL in east-west floorplan a,GDS signed off,38.4,0.0,7.9,0,0,21475,,,0,68809,0.4,ew.rst

@@ -69,6 +69,20 @@ charoite_cic_eco2,setup_slack_ns,0.041508
 charoite_cic_eco2,synth_cells,61156
 charoite_cic_eco2,timed_endpoints,73540
 charoite_cic_eco2,wire_length_um,499726
+charoite_cic_ew,bench_cycles,441595
+charoite_cic_ew,bench_pair_drain_cycles,27618
+charoite_cic_ew,cell_area_um2,11421.2
+charoite_cic_ew,core_area_um2,30051.1
+charoite_cic_ew,die_area_um2,30851.3
+charoite_cic_ew,excepted_endpoints,0
+charoite_cic_ew,exceptions,1
+charoite_cic_ew,hold_slack_ns,0.007909
+charoite_cic_ew,period_ns,1
+charoite_cic_ew,power_mw,21.8035
+charoite_cic_ew,setup_slack_ns,0.038429
+charoite_cic_ew,synth_cells,61150
+charoite_cic_ew,timed_endpoints,77748
+charoite_cic_ew,wire_length_um,458358
 charoite_cic_lp,bench_cycles,441595
 charoite_cic_lp,bench_pair_drain_cycles,27618
 charoite_cic_lp,cell_area_um2,10996.1
