@@ -873,3 +873,141 @@ for the flow's figures, ``m256-grants`` for the grant counts).
        leaves them to be overwritten.
      - Bench runs with mid-symbol and core resets; map checker on every
        stored word.
+
+9 Cases of the east-west derivative
+===================================
+
+The specification's section on the east-west derivative was read against
+the requirements, the limits of release 1.7 and the memory, floorplan, pin
+and clock sections (5, 6, 8, 9, 13.6, 13.7, 15.5 to 15.8 and 16.2 to
+16.9) alone, and each case below was worked through. These held as
+written: the outline (248.400 x 124.200 um, 2:1, 4,560 sites), the area
+table's sums, the pin counts (110 and 34 on the north edge, as on release
+1.6's west edge), the strap count, the input budget, the estimator's
+observation distance and the clock's reach from the north pin. The section
+was then changed as the fix column gives, and each case was judged on the
+trials and on the layout that release 1.7 signs off (run ``ew-a1``, its
+sign-off runs and the project's checks).
+
+.. list-table:: Cases of the east-west derivative
+   :header-rows: 1
+   :widths: 7 31 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EW-1
+     - The resampler zone is 20 um wide over the core's height, 2,447 um2
+       of rows, against about 4,500 um2 of resampler cells after layout:
+       184 %, where release 1.6 gave the unit 67.78 um.
+     - high
+     - Section 17.4 states that the zones fix only the SRAMs' places and
+       that no unit is held to a zone, so the resampler spreads into the
+       north band over the ring and the tone RAM.
+     - Floorplan check on the routed layout: resampler zone 65 %,
+       every zone 72 % or less against 85 %, utilization 71.5 %;
+       area table by band (``make ew-area``).
+   * - EW-2
+     - Section 17.3 named the canceller as the source of the output
+       registers, but the drain reads the cancelled words from the ring,
+       and no zone held the drain or the control units.
+     - high
+     - Section 17.3 rewritten around the drain's path from the ring's
+       channel to the output stage, and section 17.4 says where the
+       control units stand.
+     - Path classes on the sign-off parasitics (``make ew-paths``): ring to
+       the output stage +266.5 ps at SS, east outputs +220.3 ps,
+       ``out_ready`` +123.9 ps.
+   * - EW-3
+     - The output budget left out the 5 % derate on the insertion and the
+       clock-to-output, and the inverter that drives the port, so the wire
+       reach is about 20 to 30 um, not 50 um; ``in_ready`` and
+       ``out_ready`` were not treated.
+     - medium
+     - Section 17.3 corrected: about 100 ps remain for the wire, and the
+       ready signals keep their logic in the bays.
+     - Sign-off port budgets at SS and FF (``slack``), path classes: east
+       outputs +220.3 ps, ``in_ready`` +204.2 ps at SS.
+   * - EW-4
+     - With the netlist frozen, single-cycle paths now cross the die: the
+       input writer's grant from the ring's arbiter back to the input
+       queue, the pair-done pulse from the output stage to the registers,
+       the sequencer to the output stage and the estimator to the tone RAM.
+     - medium
+     - None in the RTL, which the target freezes; the trials judged the
+       candidates on these distances, and the run record gives each
+       class's worst path.
+     - Path classes at SS: input stage to the ring +147.5 ps, output
+       stage to the registers +708.2 ps, sequencer to the output stage
+       +163.3 ps, estimator to the tone RAM +541.4 ps; worst path of
+       the run +38.4 ps, in the estimator.
+   * - EW-5
+     - Release 1.6's result at the 256x256 faces does not carry over: the
+       ring channel now holds the writer and the canceller beside the
+       faces' registers, and the tone RAM's face opens on a 20 um zone.
+     - medium
+     - The trials' global route was judged at each face and in the
+       channel, and two further draws of the rule deck looked for windows
+       on the faces.
+     - Trials a, b and c (``make ew-trials``): no gcell over the adjusted
+       capacity at a 256x256 face or in the channel; the tightest placed
+       area, 99 to 102 %, lies beside the tone RAM's face. Router and
+       rule-deck markers 0 on the final layout, with windows on each face
+       in the three draws (run record section 4).
+   * - EW-6
+     - The IR estimate assumed an even load, while the resampler's cells
+       stand over a few straps, which could raise the drop to about 1.4 %.
+     - medium
+     - Section 17.6 keeps the estimate and the run record gives the
+       analysis with its worst spot.
+     - Sign-off IR: 0.42 % on VDD and 0.42 % on VSS, the worst spots
+       in the west beside the delay profile (5.5, 60.2 um) and in the
+       estimator (59.5, 67.0 um), about half a strap from both feeds, not
+       beside a 256x256.
+   * - EW-7
+     - The spare grid leaves the north band 32 um deep above its last row,
+       so the farthest site is 50 um from a group along the north edge,
+       where the registers and the sequencer stand, which ECOs changed
+       before.
+     - medium
+     - No change to the grid rule of section 13.7, which the releases
+       share; section 17.8 states the reach.
+     - Spare check: 21 groups, farthest group 19.0 um from its
+       point, farthest site 50.0 um (``make ew-spares``).
+   * - EW-8
+     - Section 17.1 inherited release 1.6's abstract target, which the new
+       outline cannot meet, and section 17.5 said the pins keep their
+       layers.
+     - low
+     - Section 17.1 drops the abstract target and holds only the ports;
+       section 17.5 gives the layer changes.
+     - Frozen check of the sign-off run (ports); the project's outline and
+       floorplan checks (edges, layers, order).
+   * - EW-9
+     - The pin pitches of the table did not add up to the spans, and some
+       keep-outs cross their zone's edge by up to 20 nm.
+     - low
+     - Section 17.5 gives the pitches as the tracks make them (1.488 or
+       1.536 um, 1.056 or 1.104 um, 3.504 or 3.552 um); section 17.4
+       notes the keep-outs, which cross no other keep-out.
+     - Pin table generated from the final DEF (integration notes section
+       17); floorplan check (keep-outs).
+   * - EW-10
+     - Bands of equal height cannot hold chains of equal length, since the
+       rows beside the SRAMs are short, and a southern chain's ports add
+       up to 480 um of wire, not 122 um.
+     - low
+     - Section 17.7 corrected: the bands are cut by count, and the port
+       wire is stated.
+     - Chain check in the floorplan check (16 chains of 994 or 995 and
+       142); scan shift simulation 16 of 16; hold at FF in
+       ``scan_shift`` in the sign-off run.
+   * - EW-11
+     - Section 17.2 gave the row count as the reason the SRAM pins land on
+       the tracks, which the macros' place at y = 2.160 um now gives.
+     - low
+     - Sections 17.2 and 17.4 corrected: y = 2.160 um puts the pins on the
+       M4 grid, and the four rows under the SRAMs cost 152 um2.
+     - Floorplan check (macros: pins on the M4 tracks).

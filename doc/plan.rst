@@ -2185,3 +2185,318 @@ record.
    * - Cells and SRAMs over the core
      - 72.0 %
      - 72.7 %
+
+17 The east-west derivative
+===========================
+
+Release 1.7 is release 1.6's design laid out anew for a slot of 2:1 whose
+long edges run east-west. The stream enters on the west edge from the NR
+FFT and leaves on the east edge towards the NR demodulator. The control
+bus, the frame strobes, both clocks, both resets and scan come along the
+north edge, and the south edge carries no signal. The RTL is release 1.6's
+copy as ``make m256-source`` writes it, with no patch, and its synthesized
+netlist equals release 1.6's, so the register map and the port behaviour
+are release 1.6's cycle for cycle. ``make ew-source`` copies it to
+``build/ew/source``. The layout scripts are release 1.0's, read with
+``ew/settings.tcl`` over the memory derivative's settings, with the
+derivative's own stages for the macros and the pins, and the sign-off
+configuration is ``signoff/charoite_cic_ew.toml``.
+
+17.1 Targets
+------------
+
+Every bar of the memory derivative holds, power and die area included,
+except its abstract: the outline, pin places and pin layers are new by
+design, and only the ports (names and directions) are held to release
+1.6's final layout. The slot adds the targets below.
+
+.. list-table:: Targets of the east-west derivative
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Die
+     - at most 31,000 um2, width over height 2:1 within 0.5 %, long edges
+       east-west
+   * - Pins
+     - ``in_*`` on the west edge, ``out_*`` on the east edge, every other
+       signal pin on the north edge, none on the south edge, each bus in
+       bit order along its edge
+   * - Function
+     - release 1.6's source with no patch, a synthesized netlist equal to
+       release 1.6's (SHA-256), ports held to release 1.6's final layout
+   * - Stream ports
+     - 400 ps input and 450 ps output budgets on edges 248.4 um apart
+   * - Own bars
+     - as release 1.6: SLVT at most 28 % of cells, scripted registers
+       within 1 um of their sites, skew 40 ps, insertion 350 ps, SRAM lead
+       30 ps at FF, spare groups on the 36 um grid with the farthest site
+       stated, every flip-flop on the chains
+
+17.2 Outline and area
+---------------------
+
+The die is 248.400 x 124.200 um, exactly 2:1, for 30,851.3 um2. It holds
+452 rows of 0.270 um, which the floorplan stage asks to be 4 mod 8, and
+the 1.080 um margins leave a core of 246.240 x 122.040 um, 4,560 sites
+wide. The core is 650 um2 larger than release 1.6's. The four rows under
+the SRAMs, lost to their keep-outs (section 17.4), take 152 um2 of it,
+and the free rows grow by 410 um2. The table lays release 1.6's layout
+into the new outline.
+
+.. list-table:: Area of release 1.6 in the east-west outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item (um2)
+     - Release 1.6 layout
+     - Release 1.7 plan
+   * - Die
+     - 30,264.6 (301.320 x 100.440 um)
+     - 30,851.3 (248.400 x 124.200 um)
+   * - Core
+     - 29,401.4
+     - 30,051.1
+   * - SRAMs
+     - 9,935.1
+     - 9,935.1
+   * - SRAMs with 1 um keep-outs, within the core
+     - 10,588.7
+     - 10,814.7
+   * - Rows outside the keep-outs
+     - 18,780.5
+     - 19,190.4
+   * - Cells without fill
+     - 11,521.1
+     - about 11,500
+   * - Cells over the rows
+     - 61.3 %
+     - about 60 %
+   * - Cells and SRAMs over the core
+     - 73.0 %
+     - about 72 %
+
+17.3 Data flow
+--------------
+
+The stream runs along the long axis. Bins enter the input stage at the west
+edge, which writes the ring a word of four bins at a time and hands the
+CRS bins to the estimator as they arrive. The estimator correlates them
+against the CRS generator's sequence, keeps the delay profile in its
+64x256 and writes the tone responses into the tone RAM. The resampler reads
+the tone RAM every fourth cycle during a pass, and the canceller subtracts
+its output from the ring's words, writes them back, and the drain reads
+them out through the output stage at the east edge. The ring is therefore
+read and written from both sides: the input writer from the west, the
+canceller from the resampler's side, and the drain, which reads the
+cancelled words in the ring's channel and passes them to the output stage
+at the east edge.
+
+The stream ports are registered in the input and output stages. An input
+has 1,000 - 400 - 30 = 570 ps less its register's setup, plus the clock's
+insertion at the register, to reach the register, which is ample for the
+width of the input bay. An output has 1,000 - 450 - 30 = 520 ps from the
+core_clk edge at the pin. The register's insertion takes about 320 ps
+(333 ps with the 5 % derate), its clock-to-output and the inverter that
+drives the 10 fF load about 90 ps, so about 100 ps remain for the wire,
+and each output register must stand within about 20 to 30 um of wire of
+its pin. The output stage therefore stands in the east bay beside its
+pins, and the drain's path from the ring's channel to the output
+registers, a whole cycle long, carries the distance. ``in_ready`` leaves on
+the west edge and ``out_ready`` enters on the east edge under the same
+budgets, so the input queue's full flag and the drain's pop logic stand
+in their bays too. The sign-off run's port paths in the run record give
+the margins.
+
+17.4 Floorplan
+--------------
+
+Every SRAM stands upright in the south band with its bottom edge at
+y = 2.160 um, four rows above the core's south edge, since that is the
+lowest row boundary on the 48 nm grid, which puts the SRAM pins on the M4
+tracks. The 84 um macros reach 86.160 um and the 64x256 48.960 um, so a
+band of 35.96 um of full-length rows runs over the macros under the north
+pins. The zones fix only where each SRAM
+stands. The placer holds no unit to a zone, so each unit spreads into the
+north band as its connections pull it: the AXI slave and the registers
+under the AXI pins, the sequencer and the CRS generator beside them, and
+the resampler's lanes over the ring and the tone RAM. The bit-slice stage
+places the wrappers' read registers beside each macro's pin face and the
+estimator's lanes beside the delay profile. Three candidates, which differ
+in where the SRAMs stand along the flow and which way their pins look,
+were drawn for the trials.
+
+.. list-table:: Floorplan candidates of the east-west derivative
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Plan
+     - SRAMs and channels, west to east
+   * - a
+     - input bay, delay profile (pins east), estimator, tone RAM (pins
+       east), resampler, ring banks facing each other across a 24.42 um
+       channel, output bay
+   * - b
+     - input bay, ring banks facing each other, delay profile (pins east),
+       estimator, tone RAM (pins east), resampler, output bay
+   * - c
+     - input bay, delay profile (pins east), estimator, ring banks facing
+       each other across a channel of about 24 um, resampler, tone RAM
+       (pins west), output bay
+
+Candidate a keeps release 1.6's order and puts the ring beside the output
+stage, at the cost of the input writer's wires across the die. Candidate b
+puts the ring beside the input, at the cost of the drain's reads across
+the estimator and the resampler and of the estimator's distance from the
+CRS generator. Candidate c puts the ring in the middle of the flow, so
+that the writer and the drain each cross about half of it, and turns the
+tone RAM's face west to the resampler. The trials judged all three at
+global routing, and a and c were routed in full. The zones of candidate a,
+which the routed attempts chose, are given below.
+
+.. list-table:: Zones of the east-west derivative
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Zone
+     - Width (um)
+     - Contents
+   * - input
+     - 10.00
+     - input stage and the input queue under the west pins
+   * - delay
+     - 35.25
+     - ``u_delay_profile`` at x = 12.096 um, MY, pins east
+   * - estimator
+     - 40.00
+     - the delay profile's register blocks and the four MAC lanes
+   * - tone
+     - 35.25
+     - ``u_tone`` at x = 87.318 um, MY, pins east
+   * - resampler
+     - 20.00
+     - tone window on the rows of the tone RAM's read pins and the tone
+       RAM's read registers
+   * - ring_a
+     - 94.88
+     - ``u_ring_bank0`` at x = 142.560 um, MY, and ``u_ring_bank1`` at
+       x = 202.230 um, R0, facing each other across a channel of
+       24.42 um between keep-outs, which holds their read and write-data
+       registers, the input writer, the canceller and the drain
+   * - output
+     - 10.86
+     - output stage under the east pins
+
+The keep-outs of the delay profile and of ring bank 1 reach up to 20 nm
+past their zones' edges, as the site grid rounds the macros' places. The
+zones are not placement regions, so this has no effect. In candidate c's
+second routed attempt, ring bank 1 stood 0.63 um west of its place in
+the first, so that the spare group whose grid point falls inside it
+(section 17.8) found free rows within the spare check's 20 um.
+
+17.5 Pins
+---------
+
+The pins keep release 1.6's names, directions and 24 nm width. The
+streams move from M5 on the south and north edges to M4 on the west and
+east edges, and the AXI, strobe, reset, clock and scan pins from M4 on the
+west edge to M5 on the north edge. Each bus stands in bit order, its lowest
+bit at the south or west end. The pins are spread evenly over their spans
+and rounded to the 48 nm tracks, so neighbouring pins stand one of two
+whole track counts apart. The table gives each edge.
+
+.. list-table:: Pins of the east-west derivative by edge
+   :header-rows: 1
+   :widths: 12 36 10 10 32
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span and pitch
+   * - west
+     - ``in_valid``, ``in_ready``, ``in_symbol``, ``in_bin``, ``in_data``
+     - 80
+     - M4
+     - 2.0 to 122.2 um, 1.488 or 1.536 um
+   * - east
+     - ``out_valid``, ``out_ready``, ``out_symbol``, ``out_bin``,
+       ``out_data``
+     - 80
+     - M4
+     - 2.0 to 122.2 um, 1.488 or 1.536 um
+   * - north, west half
+     - ``s_axi_*``, ``strobe_*``, ``axi_rst_n``, ``axi_clk``
+     - 110
+     - M5
+     - 2.0 to 122.0 um, 1.056 or 1.104 um
+   * - north, middle
+     - ``core_clk``
+     - 1
+     - M5
+     - x = 124.188 um
+   * - north, east half
+     - ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 34
+     - M5
+     - 126.4 to 246.4 um, 3.504 or 3.552 um
+
+The streams span their whole edges because the input and output stages
+are narrow bays of full height. The AXI slave's pins stand over the
+register band at the west half, where the slave and the registers are
+placed, and the scan ports take the east half, which keeps the chains'
+port wires from crossing the slave. core_clk enters at the middle of the
+north edge, so the tree reaches both ends of the long axis alike.
+
+17.6 Power grid and IR drop
+---------------------------
+
+The grid is the flow's, at the same pitches and offsets: M9 straps run
+north-south at 7.2 um, 34 on VDD and 34 on VSS, each fed at both ends,
+and M8 straps run east-west between them. Each M9 strap is 121.2 um long
+against 97.4 um in release 1.6, and the die has 68 straps against 83. For a
+load spread along a strap fed at both ends, the drop at its middle grows
+with the strap's length over the number of straps, so the drop is expected
+at about 1.5 times release 1.6's 0.34 % on VDD and 0.30 % on VSS, near
+0.5 %, against the limit of 2 %. The limits state each 256x256 at 3.0 mW
+and the 64x256 at 1.0 mW. A 256x256 spans 4.6 strap pitches and sits at
+the south feeds, so the worst spot was expected in the logic band beside a
+ring bank, half a strap from both feeds. The sign-off analysis found 0.42 %
+on each rail, with the worst spots about half a strap from both feeds in
+the west, beside the delay profile and in the estimator.
+
+17.7 Clocks, hold and scan
+--------------------------
+
+core_clk enters at the middle of the north edge. Its farthest registers,
+in the south-west and south-east corners, lie about 246 um of Manhattan
+distance from the pin against about 250 um from release 1.6's south pin,
+so the insertion is expected near release 1.6's 317.5 ps, against 350 ps.
+The tree of section 13.6 balances the registers, and each SRAM's clock is
+tapped from the tree so that it leads its registers by at least 36 ps at
+FF, as in release 1.6. axi_clk follows core_clk as before. Hold at FF
+keeps the 8 ps of uncertainty and the flow's margin.
+
+The chains are stitched by location as before: 15 chains of 994 or 995
+flip-flops on ``core_clk`` and one on ``axi_clk``. The core flip-flops are
+cut into bands of equal count from south to north, so the bands beside the
+SRAMs, where the rows are short, are taller than those of the north band.
+Each chain loops across the whole width of its band, and its ports on the
+north edge's east half add up to 500 um of wire for a southern chain. Scan
+shift runs at 100 MHz, where the chains' wires are no concern, and hold in
+the shift mode is repaired and signed off as in ``func``.
+
+17.8 Spare cells
+----------------
+
+The groups stand on the 36 um grid of section 13.7: 7 columns and 3 rows
+of grid points fit the core, so there are 21 groups of 13 cells and a tie,
+against 24 in release 1.6. Seven grid points fall in SRAM keep-outs, and
+their groups move to the nearest free rows. The core's north band above
+the last grid row is 32 um deep, so the farthest core site from a group
+lies along the north edge, 50.0 um from it, against 42.0 um in release
+1.6. That band holds the registers and the sequencer, which ECOs have
+changed before. The grid is kept, since a fourth row of groups or a
+shifted grid would change the section 13.7 rule that the earlier releases
+and their ECO scripts share, and the reach is stated instead.
