@@ -2474,7 +2474,7 @@ in the south-west and south-east corners, lie about 246 um of Manhattan
 distance from the pin against about 250 um from release 1.6's south pin,
 so the insertion is expected near release 1.6's 317.5 ps, against 350 ps.
 The tree of section 13.6 balances the registers, and each SRAM's clock is
-tapped from the tree so that it leads its registers by at least 36 ps at
+tapped from the tree where it leads its registers by about 36 ps at
 FF, as in release 1.6. axi_clk follows core_clk as before. Hold at FF
 keeps the 8 ps of uncertainty and the flow's margin.
 

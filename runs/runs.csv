@@ -60,3 +60,4 @@ ew-c1,release 1.6 RTL in east-west floorplan c,GDS but the spare check,32.4,0.0,
 ew-c2,release 1.6 RTL in east-west floorplan c with ring bank 1 moved west,GDS,13.8,0.0,9.1,0,0,21356,278.6,,0,68018,1.8,ew.rst
 ew-pre,release 1.6 RTL in east-west floorplan a,GDS with the layout checks of sign-off passed,38.4,0.0,7.9,0,0,21475,,,0,68809,0.4,ew.rst
 ew-signoff,release 1.6 RTL in east-west floorplan a,GDS signed off,38.4,0.0,7.9,0,0,21475,,,0,68809,0.4,ew.rst
+ew-release,release 1.6 RTL in east-west floorplan a,GDS signed off,38.4,0.0,7.9,0,0,21475,,,0,68809,0.4,ew.rst
