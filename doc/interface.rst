@@ -103,7 +103,7 @@ ready is 0.
      - in
      - 1
      - axi_clk
-     - marks the next accepted NR symbol 0 as the start of slot 0
+     - marks the next NR symbol 0 that starts as the start of slot 0
    * - ``strobe_slot``
      - in
      - 1
@@ -182,17 +182,24 @@ Bins must arrive in order, 0 to 611, with one symbol number for the whole
 symbol. A bin whose tags break that order, a bin 0 inside a symbol included,
 sets the sticky status bit ``tag_error``. It is accepted and dropped, and so
 is every following bin until the next bin 0, and the symbol in progress is
-dropped whole and never output. Bins discarded after a reset, before the
-first bin 0, do not set ``tag_error``.
+dropped whole and never output. Bins dropped between two symbols set
+``tag_error`` and leave a waiting first half waiting. Bins discarded after a
+reset, before the first bin 0, do not set ``tag_error``.
 
-``in_ready`` is 0 while the ring has no free slot for a new symbol, while the
-estimator is behind with the observations of a pair (section 4 of the
-specification), for up to about 600 cycles at the start of a pair while the
-pilots are generated, at the first bin of a pair's first half until the
-previous pair's cancellation has ended, for a few cycles at a bin 0 while the
-start of a symbol is decided, and while the input writer waits for the drain
-in a reused slot. The input accepts at most one bin per
-cycle.
+``in_ready`` is 0 while the estimator is behind with the observations of a
+pair (section 4 of the specification), for up to about 600 cycles at the
+start of a pair while the pilots are generated, and while the input writer
+waits for the drain in a reused slot. ``in_ready`` falls at bin 4 of a
+symbol whose start waits (no free slot, or the previous pair's cancellation
+for a pair's first half or a copy point), since bins 0 to 3 wait in the
+input queue. At full rate it also falls at bin 4 of every symbol while the
+symbol's start is decided, for one cycle when nothing else waits.
+
+The input queue holds four bins, so ``in_ready`` falls once the bin that
+waits and the three after it are queued. In a reused slot whose drain has
+started, the bins of the words that the drain has read are taken first.
+With the output stalled, for example, a fourth symbol is taken up to bin 12.
+The input accepts at most one bin per cycle.
 
 3.2 Output
 ----------
@@ -264,7 +271,8 @@ SLVERR and changes nothing; such a read returns 0.
      - 0
      - [0] commit_pending, [1] framed, [2] slot_strobe_missed (w1c),
        [3] tag_error (w1c), [4] cancel_saturated (w1c, release 1.1),
-       [5] pair_done (w1c, release 1.4), [12:8] slot number
+       [5] pair_done (w1c, release 1.4), [12:8] slot count as of the
+       latest symbol 0 start
    * - 0x400 to 0x4FC
      - KERNEL
      - rw
@@ -277,6 +285,19 @@ ROT_STEP, FREQ_OFFSET and KERNEL form the pending copy. Between a commit and
 the copy, a write to any of them is answered SLVERR and changes nothing, and
 a second commit is answered OKAY and changes nothing. Writes to STATUS are
 accepted at all times.
+
+The core takes the value of a read at the fourth ``core_clk`` edge after the
+edge that completes the read's address handshake (``s_axi_arvalid`` and
+``s_axi_arready`` high), or later while the slave serves an earlier
+transaction, and sees a change made at the third. ``commit_pending`` is set
+one ``core_clk`` cycle before ``s_axi_bvalid`` of the committing write
+rises. ``framed``, ``slot_strobe_missed``, ``tag_error`` and the slot count
+change one cycle after the edge that accepts their bin, which is the bin 0
+of a symbol 0 that starts, or for ``tag_error`` the bin that breaks the
+order. A STATUS read therefore shows a commit if its address handshake
+completes on or after the later handshake of the committing write, and the
+other bits if it completes no earlier than two ``core_clk`` cycles before
+their bin is accepted.
 
 4.1 Saturation flag
 -------------------
@@ -328,18 +349,16 @@ that completes its transfer with ``out_valid`` and ``out_ready`` high. Bins
 of pairs that pass unchanged never set it: pairs with no cell enabled, pairs
 before framing, and pairs with a dropped symbol. Where either half of a pair
 is dropped (section 3.1), or the symbol after a first half is not its
-second half, the pair is not cancelled, every symbol of it that is kept
-leaves unchanged, and the flag is not set for that pair. The first half of
-a cancelled pair does not set it.
+second half, the pair is not cancelled, and the flag is not set for that
+pair. Every symbol of it that is kept leaves unchanged, unless it is the
+first half of a later pair (section 3.2 of the specification). The first
+half of a cancelled pair does not set it.
 
 The flag is set at the first ``core_clk`` edge after the edge that completes
-that transfer, a latency of exactly one ``core_clk`` cycle. The core takes
-the STATUS value of a read at the fourth ``core_clk`` edge after the edge
-that completes the read's address handshake (``s_axi_arvalid`` and
-``s_axi_arready`` high), or later while the slave serves an earlier
-transaction, and sees a flag set at the third. A STATUS read whose address
-handshake completes on or after the edge of that transfer therefore always
-returns the flag set, unless a clearing write or a core reset came between.
+that transfer, a latency of exactly one ``core_clk`` cycle. With the read
+timing of section 4, a STATUS read whose address handshake completes on or
+after the edge of that transfer always returns the flag set, unless a
+clearing write or a core reset came between.
 A read whose handshake completes earlier may return it set or clear. A pair
 does not set the flag before its last bin is accepted, however long
 ``out_ready`` holds that bin.
@@ -395,16 +414,21 @@ chains left in it until a core reset, as every other status bit does.
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the first
   ``axi_clk`` edge that samples ``core_rst_n`` low. A write accepted before
   they fall either completes before the registers are reset or is answered
-  SLVERR. A read in flight is answered SLVERR with data 0 if the core reset
-  overtakes it.
+  SLVERR. A write with either of its handshakes before they fall counts as
+  accepted before them. A read in flight is answered SLVERR with data 0 if
+  the core reset overtakes it.
+* A strobe sampled while the core is in reset, up to the first ``axi_clk``
+  edge that samples ``core_rst_n`` high, is ignored.
 * After the reset ends, ``in_ready`` rises at the first ``core_clk`` edge that
   samples ``core_rst_n`` high, so the first input transfer can complete on the
-  second such edge. The AXI ready outputs rise at the first ``axi_clk`` edge
-  that samples both resets high, so the first AXI transfer can complete on the
-  second such edge.
+  second such edge. Each AXI ready output rises at the first ``axi_clk`` edge
+  that samples both resets high and finds no request from before the reset
+  still to be answered on its channel, so the first AXI transfer can
+  complete on the second such edge. Such a request waits, for example,
+  while ``s_axi_bready`` holds back an earlier response.
 * The input then discards bins until the next bin 0, which is the first bin
   stored. Pairs are not cancelled until framing has been established again by
-  a ``strobe_frame`` and the bin 0 of the next symbol 0.
+  a ``strobe_frame`` and the next symbol 0 that starts.
 
 5.2 AXI reset
 -------------
@@ -440,22 +464,24 @@ follows.
        free and changes no output.
    * - Tone RAMs
      - The estimator writes them only in the response phase and the
-       resampler reads them only in resampling, which follows it. A pair
-       starts only after the previous pair's cancellation has ended.
+       resampler reads them only in resampling, which follows it and ends
+       before the next pair starts.
    * - ``u_delay_profile``
      - Correlation, averaging and response reads of one pair run one after
-       the other. The first bin of the next pair is held off by ``in_ready``
-       until the previous pair's cancellation has ended.
+       the other. The next pair's start waits in the input queue until the
+       previous pair's cancellation has ended.
    * - AXI write and read of one register
-     - The slave serves one transaction at a time. When a write and a read
-       are presented together, the write is served first, so the read
-       returns the written value.
+     - The slave serves one transaction at a time. A read waits while a
+       write address or write data is held, so every write that arrives
+       before it is served is served first, and the read returns the value
+       of the last of them.
    * - Pending and active copies
-     - A commit whose response is returned before bin 0 of a pair's first
-       half is presented takes effect for that pair. A commit whose response
-       is returned after that bin is accepted takes effect for the next pair.
+     - A commit whose ``s_axi_bvalid`` rises before bin 0 of a pair's first
+       half is presented takes effect for that pair. A commit whose
+       ``s_axi_bvalid`` rises after that bin is accepted takes effect for the
+       next pair.
        Between those two points the order is free.
    * - Strobes and the slot count
-     - A ``strobe_frame`` sampled at least 8 ``core_clk`` cycles before a
-       symbol 0's bin 0 is accepted marks that symbol. One sampled later
-       marks the next symbol 0.
+     - A ``strobe_frame`` sampled at least 8 ``core_clk`` cycles before the
+       bin 0 of a symbol 0 that starts is accepted marks that symbol. One
+       sampled later marks the next symbol 0 that starts.

@@ -83,27 +83,29 @@ A pair is cancelled when all of the following hold:
 * framing is established (section 3.3);
 * at least one cell is enabled in the active configuration;
 * the first half arrives whole (bins 0 to 611 in order, one symbol number)
-  with symbol number ``P0`` or ``P1``, and the second half follows it directly
-  with the next symbol number and also arrives whole;
+  with symbol number ``P0`` or ``P1``, and the next symbol to start, its
+  second half, has the next symbol number and also arrives whole;
 * neither half is itself the second half of an earlier pair.
 
 Every other symbol, and both halves of a pair that fails a condition, pass
-through unchanged. A first half waits in the ring until its second half has
-arrived or failed. When ``pair0_symbol`` equals ``pair1_symbol`` the pair is
-taken as LTE symbol 0. A pair keeps the configuration, slot number and
-framing of its first bin 0 to the end.
+through unchanged. A symbol that does not complete a pair, or follows a
+dropped first half, can start a pair of its own. A first half waits in the
+ring until its second half has arrived or failed. When ``pair0_symbol``
+equals ``pair1_symbol`` the pair is taken as LTE symbol 0. A pair keeps the
+configuration, slot number and framing of its first bin 0 to the end.
 
 3.3 Slot number and framing
 ---------------------------
 
 The Gold sequences need the LTE slot number ``ns`` (0 to 19), which equals
 the NR slot number at 30 kHz spacing. A pulse on ``strobe_frame`` marks the
-next NR symbol 0 accepted on the input as the first symbol of slot 0. The
-block keeps the slot count itself from then on: every later accepted bin 0 of
-symbol 0 advances ``ns`` by one, modulo 20. Input stalls therefore cannot move
-the count. Framing is established by the first such symbol 0 after a
-``strobe_frame`` and is lost only by a core reset. A later ``strobe_frame``
-sets ``ns`` to 0 again at the next symbol 0.
+next NR symbol 0 that starts on the input as the first symbol of slot 0. The
+block keeps the slot count itself from then on. Every later symbol 0 that
+starts advances ``ns`` by one, modulo 20 (a bin 0 dropped as a tag error
+starts no symbol). Input stalls therefore cannot move the count. Framing is
+established by the first such symbol 0 after a ``strobe_frame`` and is lost
+only by a core reset. A later ``strobe_frame`` sets ``ns`` to 0 again at the
+next symbol 0 that starts.
 
 The strobe must reach the block at least 8 ``core_clk`` cycles before the bin
 0 of the symbol 0 that it marks is accepted. ``strobe_slot`` is checked, not
@@ -275,12 +277,13 @@ and the kernel into a pending copy, then writes the commit register. The
 active copy, which every unit reads, takes the pending copy at the first
 accepted bin 0 after the commit whose symbol number is ``pair0_symbol`` or
 ``pair1_symbol`` of the pending copy and which is not the second half of a
-pair in progress, whether or not a pair then starts there. That bin 0 is
-held off, like the first bin of a pair, until the previous pair's
-cancellation has ended. A pair therefore never mixes two configurations. The first bin of
-a pair is held off until the previous pair's cancellation has ended, so the
-copy never changes the configuration under a pair in progress. Between the commit and the copy, writes to
-the pending copy are refused with SLVERR and change nothing. A commit while
+pair in progress, whether or not a pair then starts there. That bin 0 waits
+in the input queue, like the first bin of a pair, until the previous pair's
+cancellation has ended, and the copy is made when it leaves the queue, so
+COMMIT reads 1 until then. A commit counts for that bin 0 if it was pending
+when the bin was accepted. A pair therefore never mixes two configurations.
+Between the commit and the copy, writes to the pending copy are refused with
+SLVERR and change nothing. A commit while
 no pair starts for a long time simply stays pending. The status register
 shows a pending commit.
 
@@ -1989,7 +1992,7 @@ none of which occurred in a bench run.
      - the symbol's first bin leaves one cycle later than in release 1.5
    * - The canceller's read of a pair's last word is refused
      - the pair's cancellation ends a cycle later, which moves its drain
-       and may move ``in_ready`` at the next pair's first bin
+       and may move ``in_ready`` at bin 4 of the next pair's first half
    * - The input writer is refused where release 1.5's writer was not
        (or the reverse)
      - the word's fourth bin stays a cycle longer at the head of the input

@@ -161,7 +161,7 @@ with the same stimulus (``make ew-directed``).
    * - Canceller's read of a pair's last word refused
      - yes
      - equal, both
-     - ``in_ready`` moves at the next pair's first bin
+     - ``in_ready`` moves at bin 4 of the next pair's first half
    * - Input writer refused in one release only
      - yes
      - equal, both
