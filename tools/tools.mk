@@ -162,6 +162,35 @@ RUN_SIGNOFF     = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR)
 # its inputs one level below. Scan is held off and its outputs left out.
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 
+# Job file lines: $(1) golden, $(2) candidate, $(3) lines of its own
+define eq_job
+{ echo "input_paths:"; \
+	   echo "  - $(1)"; \
+	   echo "  - $(2)"; \
+	   echo "verilog_design1_top: '$(DESIGN)'"; \
+	   echo "verilog_design2_top: '$(DESIGN)'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),'$(lib)'))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   $(3) \
+	   echo "clock: ['core_clk', 'axi_clk']"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(EQ_BUDGET)"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; }
+endef
+
+# $(1) folder
+define eq_run
+cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status)"; exit 1; fi
+endef
+
+EQ_REFERENCE = ['inputs/reference.v'$(comma) 'inputs/reference.v.boxes']
+EQ_PLACED    = ['inputs/placed.v'$(comma) 'inputs/reference.v.boxes']
+
 equivalence-run: $(PLACE_DIR)/9_placed.odb $(SYNTH_NETLIST)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
 	@$(SYNTH) ref --top $(DESIGN) $(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
@@ -170,28 +199,27 @@ equivalence-run: $(PLACE_DIR)/9_placed.odb $(SYNTH_NETLIST)
 	@DATABASE=$(PLACE_DIR)/9_placed.odb NETLIST=$(EQ_DIR)/inputs/placed.v $(PNR) -exit tools/eqcheck_netlist.tcl \
 	    > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/inputs/stages
-	@{ echo "input_paths:"; \
-	   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
-	   echo "  - ['inputs/placed.v', 'inputs/reference.v.boxes']"; \
-	   echo "verilog_design1_top: '$(DESIGN)'"; \
-	   echo "verilog_design2_top: '$(DESIGN)'"; \
-	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),'$(lib)'))]"; \
-	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
-	   echo "coarse_cells: true"; \
-	   echo "clock: ['core_clk', 'axi_clk']"; \
-	   echo "control_rule: off"; \
-	   echo "constants: {scan_en: 0}"; \
-	   echo "hints: ['inputs/stages']"; \
-	   echo "threads: $(THREADS)"; \
-	   echo "budget_wall_s: $(EQ_BUDGET)"; \
-	   echo "report_json: report.json"; \
-	   echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
-	@cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
-	    if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status)"; exit 1; fi
+	@$(call eq_job,$(EQ_REFERENCE),$(EQ_PLACED),echo "coarse_cells: true"; echo "hints: ['inputs/stages']";) > $(EQ_DIR)/job.yaml
+	@$(call eq_run,$(EQ_DIR))
+
+# Equivalence of the placed netlist with the synthesized one, whose scan
+# outputs are turned into wires as the placed netlist's are
+EQ_NETLIST_DIR = $(realpath $(BUILD))/eqcheck_netlist
+
+equivalence-netlist-run: $(PLACE_DIR)/9_placed.odb $(SYNTH_NETLIST)
+	@rm -rf $(EQ_NETLIST_DIR) && mkdir -p $(EQ_NETLIST_DIR)/inputs
+	@sed -e '0,/);/s/, scan_out);$$/);/' -e 's/^  output \[15:0\] scan_out;$$/  wire [15:0] scan_out;/' \
+	    $(SYNTH_NETLIST) > $(EQ_NETLIST_DIR)/inputs/synthesized.v
+	@test "$$(grep -c -E '^  (output|wire) \[15:0\] scan_out;$$' $(EQ_NETLIST_DIR)/inputs/synthesized.v)" = 1 \
+	    && grep -q '^  wire \[15:0\] scan_out;$$' $(EQ_NETLIST_DIR)/inputs/synthesized.v \
+	    || { echo "equivalence: scan_out not turned into a wire in $(SYNTH_NETLIST)"; exit 1; }
+	@DATABASE=$(PLACE_DIR)/9_placed.odb NETLIST=$(EQ_NETLIST_DIR)/inputs/placed.v $(PNR) -exit tools/eqcheck_netlist.tcl \
+	    > $(EQ_NETLIST_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_NETLIST_DIR)/netlist.log; exit 1; }
+	@$(call eq_job,'inputs/synthesized.v','inputs/placed.v',) > $(EQ_NETLIST_DIR)/job.yaml
+	@$(call eq_run,$(EQ_NETLIST_DIR))
 
 FORCE:
 # The target under the tool's own name
 eqcheck: equivalence-run
 
-.PHONY: FORCE equivalence-run eqcheck
+.PHONY: FORCE equivalence-run equivalence-netlist-run eqcheck
