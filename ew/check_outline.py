@@ -2,13 +2,14 @@
 # check_outline.py
 # Outline, aspect and pin plan of the east-west slot
 # ============================================================================
-"""Usage: check_outline.py --def DEF --released DEF [--max-area UM2] [--break move|order|wide]
+"""Usage: check_outline.py --def DEF --released DEF|LEF [--max-area UM2] [--break move|order|wide]
 
 Holds the die to the slot's area and to 2:1 with its long edges east-west,
 and every signal pin to its planned edge and bus order: in_* on the west
 edge, out_* on the east edge, every other signal pin on the north edge,
-none on the south edge. The ports must be release 1.6's. --break makes a
-bad copy in memory, which must be refused.
+none on the south edge. The ports must be the released layout's, read from
+its DEF or its abstract. --break makes a bad copy in memory, which must be
+refused.
 """
 
 import argparse
@@ -44,6 +45,33 @@ def signal_groups(pins, die):
     return groups
 
 
+def port_names(groups):
+    return {(bus, item["bit"], item["direction"]) for bus, items in groups.items() for item in items}
+
+
+def abstract_ports(path):
+    """Signal ports of an abstract as (bus, bit, direction)."""
+    names = set()
+    name = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["PIN"]:
+                name, direction, use = words[1], None, "SIGNAL"
+            elif name and words[:1] == ["DIRECTION"]:
+                direction = words[1]
+            elif name and words[:1] == ["USE"]:
+                use = words[1]
+            elif name and words == ["END", name]:
+                if use not in ("POWER", "GROUND"):
+                    match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+                    names.add((match.group(1), int(match.group(2)), direction) if match else (name, None, direction))
+                name = None
+    if not names:
+        raise SystemExit(f"check_outline: no signal pins in {path}")
+    return names
+
+
 def planned_edge(bus):
     if bus.startswith("in_"):
         return "west"
@@ -75,7 +103,11 @@ def main():
     options = parser.parse_args()
 
     units, die, pins = read_pins(options.layout)
-    _, released_die, released_pins = read_pins(options.released)
+    if options.released.endswith(".lef"):
+        released_names = abstract_ports(options.released)
+    else:
+        _, released_die, released_pins = read_pins(options.released)
+        released_names = port_names(signal_groups(released_pins, released_die))
     if options.damage:
         die = damage(pins, die, units, options.damage)
 
@@ -97,14 +129,12 @@ def main():
            f"{ratio:.4f}:1, long edges {'east-west' if width > height else 'north-south'} "
            f"(2:1 within {100 * ASPECT_TOLERANCE:.1f} %)")
 
-    # Ports against release 1.6
+    # Ports against the released layout
     groups = signal_groups(pins, die)
-    released = signal_groups(released_pins, released_die)
-    names = {(bus, item["bit"], item["direction"]) for bus, items in groups.items() for item in items}
-    released_names = {(bus, item["bit"], item["direction"]) for bus, items in released.items() for item in items}
+    names = port_names(groups)
     differ = sorted(f"{bus}[{bit}]" if bit is not None else bus for bus, bit, _ in names ^ released_names)
-    result("ports", not differ, f"{len(names)} signal pins as release 1.6" if not differ else
-           f"differ from release 1.6: {' '.join(differ[:8])}")
+    result("ports", not differ, f"{len(names)} signal pins as released" if not differ else
+           f"differ from the released: {' '.join(differ[:8])}")
 
     # Edges
     misplaced = []

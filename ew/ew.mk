@@ -39,7 +39,9 @@ EW_MAKE = $(MAKE) --no-print-directory RTL_LIST=$(EW_SOURCE)/rtl/files.f GRADE_S
 # Sources
 # ----------------------------------------------------------------------------
 # Release 1.6's copy as it stands, with its paths pointed at the
-# derivative's own
+# derivative's own. A later release that runs these rules in a folder of its
+# own writes its own copy there.
+ifeq ($(EW_BUILD),$(BUILD)/ew)
 $(EW_BUILD)/source.key: FORCE $(M6_SOURCE)/design.json
 	$(call write_key,sha256sum $(EW)/ew.mk $(M6_BUILD)/source.key)
 
@@ -51,6 +53,7 @@ $(EW_SOURCE)/design.json: $(EW_BUILD)/source.key
 	@if grep -r -l '$(M6_SOURCE)/' $(EW_SOURCE)/rtl/files.f $(EW_SOURCE)/design.json $(EW_SOURCE)/tb; then \
 	    echo "ew: paths into release 1.6's copy remain"; exit 1; fi
 	@echo "ew: sources in $(EW_SOURCE)"
+endif
 
 ew-source: $(EW_SOURCE)/design.json
 
@@ -236,11 +239,16 @@ ew-pin-table: ew-final
 # ----------------------------------------------------------------------------
 # Checks and sign-off
 # ----------------------------------------------------------------------------
-# Outline, aspect and the pin plan, each with a bad copy refused: a pin
+# Outline, aspect and the pin plan of the final layout, or in CI the placed
+# one, with the released layout's ports, each with a bad copy refused: a pin
 # moved to the north edge, two bits swapped and a wider die
-EW_OUTLINE = python3 $(EW)/check_outline.py --def $(EW_FINAL)/$(DESIGN).def --released $(M6_FINAL)/$(DESIGN).def
+EW_RELEASED_DEF    ?= $(M6_FINAL)/$(DESIGN).def
+EW_RELEASED_TARGET ?= m256-final
+EW_OUTLINE_DEF     ?= $(EW_FINAL)/$(DESIGN).def
+EW_OUTLINE_TARGET  ?= ew-final
+EW_OUTLINE = python3 $(EW)/check_outline.py --def $(EW_OUTLINE_DEF) --released $(EW_RELEASED_DEF)
 
-ew-outline: ew-final m256-final
+ew-outline: $(EW_OUTLINE_TARGET) $(EW_RELEASED_TARGET)
 	@$(EW_OUTLINE)
 	@for damage in move order wide; do \
 	    $(EW_OUTLINE) --break $$damage > $(EW_BUILD)/outline_$$damage.log 2>&1; status=$$?; \
@@ -262,16 +270,19 @@ ew-spares: ew-final
 	done
 
 # The floorplan check reads the routed database before fill, whose
-# utilization and threshold mix it can judge, since fill counts as cells.
-# Its bad copy has one input pin moved to the north edge.
+# utilization and threshold mix it can judge, since fill counts as cells,
+# or in CI the placed one. Its bad copy has one input pin moved to the
+# north edge.
 EW_CHECK_FLOORPLAN = PLACE_DIR=$(EW_PLACE) GRADE_SETTINGS=$(EW)/settings.tcl DEF=$(1) \
     $(VIEWER) -no_init -exit $(EW)/check_floorplan.tcl
+EW_FLOORPLAN_DEF    ?= $(EW_PLACE)/14_eco.def
+EW_FLOORPLAN_TARGET ?= ew-final
 
-ew-floorplan: ew-final
-	@$(call EW_CHECK_FLOORPLAN,$(EW_PLACE)/14_eco.def) > $(EW_FINAL)/check_floorplan.log 2>&1; status=$$?; \
-	grep -E '^(check|FAIL|PASS)' $(EW_FINAL)/check_floorplan.log; exit $$status
+ew-floorplan: $(EW_FLOORPLAN_TARGET)
 	@mkdir -p $(EW_BUILD)/checks
-	@python3 $(EW)/move_pin.py $(EW_PLACE)/14_eco.def in_data[0] north > $(EW_BUILD)/checks/moved_pin.def
+	@$(call EW_CHECK_FLOORPLAN,$(EW_FLOORPLAN_DEF)) > $(EW_BUILD)/checks/floorplan.log 2>&1; status=$$?; \
+	grep -E '^(check|FAIL|PASS)' $(EW_BUILD)/checks/floorplan.log; exit $$status
+	@python3 $(EW)/move_pin.py $(EW_FLOORPLAN_DEF) in_data[0] north > $(EW_BUILD)/checks/moved_pin.def
 	@$(call EW_CHECK_FLOORPLAN,$(EW_BUILD)/checks/moved_pin.def) > $(EW_BUILD)/checks/moved_pin.log 2>&1; status=$$?; \
 	grep -E '^check pins' $(EW_BUILD)/checks/moved_pin.log; \
 	if [ $$status -ne 0 ] && grep -q -E '^check pins +FAIL' $(EW_BUILD)/checks/moved_pin.log; then \
@@ -298,7 +309,10 @@ ew-clocks-sites-broken: ew-final
 	if [ $$status -ne 0 ] && grep -q -E '^check bitslice_sites +FAIL' $(EW_BUILD)/checks/sites_broken.log; then \
 	    echo "ew-sites-broken: register 2 um off its site refused"; else echo "ew-sites-broken: not caught"; exit 1; fi
 
-ew-checks: ew-handoff ew-source ew-netlist
+EW_NETLIST_CHECK   ?= ew-netlist
+EW_FUNCTION_CHECKS ?= ew-trace ew-trace-broken ew-unit ew-tests
+
+ew-checks: ew-handoff ew-source $(EW_NETLIST_CHECK)
 	@status=0; \
 	$(MAKE) --no-print-directory ew-floorplan ew-outline ew-spares ew-clocks-sites-broken || status=1; \
 	for target in check-clocks check-sites check-views check-views-broken; do \
@@ -307,17 +321,17 @@ ew-checks: ew-handoff ew-source ew-netlist
 	$(EW_MAKE) xcheck CHECK_NETLIST=$(EW_FINAL)/$(DESIGN).v || status=1; \
 	$(EW_MAKE) scan-check CHECK_NETLIST=$(EW_FINAL)/$(DESIGN).v SCAN_CHAINS=$(EW_PLACE)/scan_chains.tsv \
 	    || status=1; \
-	$(MAKE) --no-print-directory ew-trace ew-trace-broken ew-unit ew-tests || status=1; \
+	$(MAKE) --no-print-directory $(EW_FUNCTION_CHECKS) || status=1; \
 	exit $$status
 
-# Release 1.6's final DEF is the start of the frozen check, so it is built
-# too. Then the derivative, its views and own checks, and the whole
+# The released final DEF (release 1.6's) is the start of the frozen check,
+# so it is built too. Then the derivative, its views and own checks, and the whole
 # sign-off run with its record.
 EW_SIGNOFF_OPTIONS ?= --record
 
-ew-signoff: m256-final ew-checks
+ew-signoff: $(EW_RELEASED_TARGET) ew-checks
 	@status=0; \
-	sha256sum $(M6_FINAL)/$(DESIGN).def $(EW_FINAL)/$(DESIGN).def; \
+	sha256sum $(EW_RELEASED_DEF) $(EW_FINAL)/$(DESIGN).def; \
 	$(SIGNOFF) run $(EW_CONFIG) -j 4 $(EW_SIGNOFF_OPTIONS) --out $(EW_BUILD)/signoff/full \
 	    > $(EW_BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -45 $(EW_BUILD)/signoff_full.log; \

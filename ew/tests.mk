@@ -42,15 +42,19 @@ ew-trace-broken: ew-source compact-source
 # ----------------------------------------------------------------------------
 # ECO 2's pair-done bench and set-path assertions, each with its broken
 # copy refused
-ew-unit: ew-source
+EW_SOURCE_TARGET ?= ew-source
+EW_SOURCE_NEEDS  ?= ew-source
+EW_UNIT_ENV       = UNIT_FOLDER=$(EW_BUILD) UNIT_SOURCE_TARGET=$(EW_SOURCE_TARGET)
+
+ew-unit: $(EW_SOURCE_NEEDS)
 	@for name in $(EW_UNIT_FORMS); do \
-	    $(EW)/tests/run_unit.sh $$name || exit 1; \
-	    $(EW)/tests/run_unit.sh $$name --broken || exit 1; \
+	    $(EW_UNIT_ENV) $(EW)/tests/run_unit.sh $$name || exit 1; \
+	    $(EW_UNIT_ENV) $(EW)/tests/run_unit.sh $$name --broken || exit 1; \
 	done
 
 # Release 1.6's SRAM model test and the ring and tone RAM map checker over
 # every bench run, on the derivative's copy, each with its broken copies
-ew-tests: ew-source
+ew-tests: $(EW_SOURCE_NEEDS)
 	@$(EW_TEST_ENV) $(M6)/tests/run_model.sh
 	@$(EW_TEST_ENV) $(M6)/tests/run_model.sh --broken
 	@$(EW_TEST_ENV) python3 $(M6)/tests/run_map.py
@@ -65,7 +69,7 @@ ew-function: ew-source m256-constraints
 	    --out $(EW_BUILD)/signoff/function
 
 # Lock, design and testbench, then the netlist comparison, the unit
-# testbenches, the memory map tests and the directed cases, as CI runs them
+# testbenches, the memory map tests and the directed cases
 ew-ci: ew-source m256-constraints
 	@test -f $(EW_CONFIG) || { echo "ew-ci: no $(EW_CONFIG)"; exit 1; }
 	@start=$$(date +%s); \

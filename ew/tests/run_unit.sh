@@ -5,23 +5,27 @@
 # ============================================================================
 # Usage: ew/tests/run_unit.sh pair_done|set_path [--broken]
 # The memory derivative's runner, with its folders moved from build/m256 to
-# build/ew and nothing else changed. Its copy is written to build/ew and
-# run there, and writes the compact base's runner beside itself in turn.
+# the derivative's (build/ew, or UNIT_FOLDER for a later release that runs
+# these rules with its own source target in UNIT_SOURCE_TARGET) and nothing
+# else changed. Its copy is written to that folder and run there, and writes
+# the compact base's runner beside itself in turn.
 set -eu
 
 cd "$(dirname "$0")/../.."
+folder="${UNIT_FOLDER:-build/ew}"
+target="${UNIT_SOURCE_TARGET:-ew-source}"
 original=m256/tests/run_unit.sh
-copy=build/ew/run_unit_m256.sh
+copy=$folder/run_unit_m256.sh
 [ -f "$original" ] || { echo "unit: no $original"; exit 1; }
-mkdir -p build/ew
+mkdir -p "$folder"
 
-sed -e 's#build/m256#build/ew#g' \
-    -e 's#make m256-source#make ew-source#g' \
+sed -e "s#build/m256#$folder#g" \
+    -e "s#make m256-source#make $target#g" \
     -e 's#m256/tests/run_unit.sh#ew/tests/run_unit.sh#g' \
     "$original" > "$copy"
 chmod +x "$copy"
 
-if [ "$(grep -c 'build/m256' "$original")" != "$(grep -c 'build/ew' "$copy")" ] \
+if [ "$(grep -c 'build/m256' "$original")" != "$(grep -c "$folder" "$copy")" ] \
     || grep -q 'build/m256' "$copy"; then
     echo "unit: the folders of $original were not all moved"
     exit 1
