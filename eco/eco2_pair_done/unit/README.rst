@@ -107,12 +107,19 @@ The last bins of the cancelled pairs come from the reference model.
 ``cancelled_tails.py`` runs every case of the copy through the model, refuses
 a case whose model output differs from its expected file, and writes for
 each case its line count, a checksum of its expected lines and the output
-line of each cancelled pair's last bin. At the first edge the checker matches
-each of the bench's two case sets to a case by line count and checksum. The
-bench counts a transfer at the tick after its edge, so at the edge its output
-count is the line of that transfer. A set that is empty at the start belongs
-to the register run, whose symbols the bench builds itself to pass through,
-so it has no cancelled pair.
+line of each cancelled pair's last bin. The checker matches each of the
+bench's two case sets to a case by line count and checksum at the first edge,
+and again at every edge that samples ``core_rst_n`` low after one that
+sampled it high. The marks of the previous match are cleared first. A chained
+run such as ``+test=reconfig,commit_shift,commit_early`` loads each case into
+set 0 just before the reset that starts it, and each case is then checked
+against its own last bins. A core reset within a case (the core_reset,
+midsymbol_reset, saturation_flag and pair_done runs) finds the same cases and
+leaves the marks unchanged. A set that matches no case is reported as a
+failure at every match. An empty set is either unused or filled by the
+register run with symbols that pass through, and it has no cancelled pair.
+The bench counts a transfer at the tick after its edge, so at the edge its
+output count is the line of that transfer.
 
 ``run_set_path.sh`` runs every bench run of ``build/eco2/source/design.json``
 in the simulator, with ``SIMULATOR_COMMAND`` from the make include of the tools, and

@@ -85,34 +85,44 @@ module set_path_check #(
   endtask
 
   // A set loaded from a case file is matched to its case by line count and
-  // checksum. A set that is empty at the start is filled by the bench itself
-  // (the register run) with symbols that pass through, so it has no
-  // cancelled pair.
+  // checksum. An empty set is unused or filled by the register run with
+  // symbols that pass through, so it has no cancelled pair. A chained run
+  // loads each case into set 0 just before its reset. The old marks are
+  // therefore cleared and the sets matched again at every edge that samples
+  // core_rst_n low after one that sampled it high. A core reset within a case
+  // finds the same cases and leaves the marks as they were.
   task automatic identify_sets();
     logic [79:0] sum;
     int          lines;
+    int          found;
 
     foreach (set_case[set]) begin
-      set_case[set] = -1;
-      lines         = charoite_cic_tb.expected_count[set];
-      if (lines == 0) begin
+      if (set_case[set] >= 0)
+        for (int index = 0; index < case_tails[set_case[set]]; index++)
+          set_tail[set][tail_line[case_first[set_case[set]] + index]] = 1'b0;
+
+      lines = charoite_cic_tb.expected_count[set];
+      found = -1;
+      if (lines > 0) begin
+        sum = '0;
+        for (int line = 0; line < lines; line++)
+          sum = sum * 80'd31 + charoite_cic_tb.expected[set][line];
+        for (int index = 0; index < cases && found < 0; index++)
+          if (case_lines[index] == lines && case_sum[index] == sum)
+            found = index;
+        if (found < 0)
+          report_failure($sformatf("set %0d (%0d lines) matches no case of the tail file", set, lines));
+      end
+
+      if (found >= 0)
+        for (int index = 0; index < case_tails[found]; index++)
+          set_tail[set][tail_line[case_first[found] + index]] = 1'b1;
+      if (found >= 0 && (!identified || found != set_case[set]))
+        $display("set_path_check: set %0d is case %s, %0d cancelled pairs, from core cycle %0d", set,
+                 case_name[found], case_tails[found], charoite_cic_tb.core_cycle);
+      else if (lines == 0 && (!identified || set_case[set] >= 0))
         $display("set_path_check: set %0d filled by the bench, no cancelled pair", set);
-        continue;
-      end
-      sum = '0;
-      for (int line = 0; line < lines; line++)
-        sum = sum * 80'd31 + charoite_cic_tb.expected[set][line];
-      for (int index = 0; index < cases && set_case[set] < 0; index++)
-        if (case_lines[index] == lines && case_sum[index] == sum)
-          set_case[set] = index;
-      if (set_case[set] < 0) begin
-        report_failure($sformatf("set %0d (%0d lines) matches no case of the tail file", set, lines));
-        continue;
-      end
-      for (int index = 0; index < case_tails[set_case[set]]; index++)
-        set_tail[set][tail_line[case_first[set_case[set]] + index]] = 1'b1;
-      $display("set_path_check: set %0d is case %s, %0d cancelled pairs", set, case_name[set_case[set]],
-               case_tails[set_case[set]]);
+      set_case[set] = found;
     end
   endtask
 
@@ -142,6 +152,8 @@ module set_path_check #(
     reset_edges = 0;
     armed       = 1'b0;
     identified  = 1'b0;
+    foreach (set_case[set])
+      set_case[set] = -1;
     read_tails();
   end
 
@@ -218,7 +230,7 @@ module set_path_check #(
     int set;
     int line;
 
-    if (!identified) begin
+    if (!identified || ($sampled(core_rst_n) !== 1'b1 && reset_history[0] === 1'b1)) begin
       identify_sets();
       identified = 1'b1;
     end
