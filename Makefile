@@ -100,6 +100,7 @@ include eco/eco2_pair_done/eco.mk
 include compact/compact.mk
 include m256/m256.mk
 include ew/ew.mk
+include fix/fix.mk
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -476,11 +476,10 @@ follows.
        before it is served is served first, and the read returns the value
        of the last of them.
    * - Pending and active copies
-     - A commit whose ``s_axi_bvalid`` rises before bin 0 of a pair's first
-       half is presented takes effect for that pair. A commit whose
-       ``s_axi_bvalid`` rises after that bin is accepted takes effect for the
-       next pair.
-       Between those two points the order is free.
+     - A commit whose ``s_axi_bvalid`` rises before the bin 0 of the next
+       symbol start is presented counts for that start. A commit whose
+       ``s_axi_bvalid`` rises after that bin is accepted counts for a later
+       start. Between those two points the order is free.
    * - Strobes and the slot count
      - A ``strobe_frame`` sampled at least 8 ``core_clk`` cycles before the
        bin 0 of a symbol 0 that starts is accepted marks that symbol. One

@@ -189,7 +189,11 @@ For each stream ``s`` and tap ``d`` (0 to 23) the running sum is
 
 ``R[s][d] = wrap( sum over j, m of rnd(o * T(f_corr), 14), 24 )``
 
-``f_corr = (m * d * tap_step + (1 - j) * nu * rot_step) mod 2^16``
+``f_corr = (d * t + (1 - j) * nu * rot_step) mod 2^16``
+
+``t = m * tap_step`` in LTE symbol 0
+
+``t = m * tap_step + e * (tap_step >> 1)`` in LTE symbol 4
 
 where ``tap_step`` (reset value 328) sets the delay spacing of the taps and
 ``rot_step`` (reset value 35072) is the phase advance of a tone one LTE
@@ -200,6 +204,13 @@ symbol, and the second term turns the first half's observations into that
 frame, so both halves add coherently. ``nu * rot_step`` is taken modulo
 2^16 with ``nu`` negative below the carrier centre. Each component is added with wrap-around at 24
 bits. The sums start from zero at the first observation of each pair.
+
+In LTE symbol 4 a cell-port's tone ``m`` lies three subcarriers above or
+below its place in LTE symbol 0 (section 3.5), which is half a ``tap_step``
+of tap phase per tap. The offset ``e = (k - k0) / 3``, +1 or -1, with ``k0``
+the subcarrier of the same tone in LTE symbol 0, refers the taps of both LTE
+symbols to the subcarrier grid of LTE symbol 0, so that the averaging of
+section 3.9 adds them coherently.
 
 3.9 Averaging
 -------------
@@ -222,7 +233,9 @@ The response of stream ``s`` at tone ``m`` is
 
 ``H[s][m] = sat( sum over d of rnd(A[s][d] * T(f_resp), 10), 16 )``
 
-``f_resp = (- m * d * tap_step) mod 2^16``
+``f_resp = (- d * t) mod 2^16``
+
+with the tone's tap phase ``t`` of section 3.8 in the pair's LTE symbol.
 
 The 24 rounded products are summed exactly before saturation. The responses
 of a disabled cell are zero.
@@ -275,17 +288,16 @@ Firmware writes the cell IDs, cell enables, ``pair0_symbol``,
 ``pair1_symbol``, ``tap_step``, ``rot_step``, ``freq_offset``, ``avg_shift``
 and the kernel into a pending copy, then writes the commit register. The
 active copy, which every unit reads, takes the pending copy at the first
-accepted bin 0 after the commit whose symbol number is ``pair0_symbol`` or
-``pair1_symbol`` of the pending copy and which is not the second half of a
-pair in progress, whether or not a pair then starts there. That bin 0 waits
-in the input queue, like the first bin of a pair, until the previous pair's
-cancellation has ended, and the copy is made when it leaves the queue, so
-COMMIT reads 1 until then. A commit counts for that bin 0 if it was pending
-when the bin was accepted. A pair therefore never mixes two configurations.
-Between the commit and the copy, writes to the pending copy are refused with
-SLVERR and change nothing. A commit while
-no pair starts for a long time simply stays pending. The status register
-shows a pending commit.
+symbol start after the commit that is not the second half of a pair (section
+3.2), whatever its symbol number and whether or not the pair is cancelled.
+Its bin 0 waits in the input queue, like the first bin of a pair, until the
+previous pair's cancellation has ended, and the copy is made when it leaves
+the queue, so COMMIT reads 1 until then. A commit counts for that bin 0 if
+it was pending when the bin was accepted. A pair therefore never mixes two
+configurations, and a commit takes effect within two symbols of a stream
+that runs. Between the commit and the copy, writes to the pending copy are
+refused with SLVERR and change nothing. A commit stays pending while no
+symbol starts. The status register shows a pending commit.
 
 4 Schedule and throughput
 =========================
@@ -2503,3 +2515,54 @@ lies along the north edge, 50.0 um from it, against 42.0 um in release
 changed before. The grid is kept, since a fourth row of groups or a
 shifted grid would change the section 13.7 rule that the earlier releases
 and their ECO scripts share, and the reach is stated instead.
+
+18 Function fixes (release 1.8)
+===============================
+
+Release 1.8 is release 1.7 with two fixes of the function, laid out anew in
+release 1.7's slot, floorplan, pins and constraints. Its source is release
+1.7's copy with ``fix/rtl.patch``, ``fix/model.patch`` and ``fix/tb.patch``,
+and every bench case is written from the patched model (``make
+fix-source``). The sign-off configuration is ``signoff/charoite_cic_fix.toml``
+under the east-west derivative's limits.
+
+.. list-table:: Fixes of release 1.8
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Fix
+     - Rule
+     - RTL
+   * - Copy point
+     - section 3.14: the copy is made at the next symbol start after the
+       commit that is not a pair's second half
+     - ``cic_sequencer.v``: the copy no longer asks for a pair symbol of
+       the pending copy
+   * - Tap grid of LTE symbol 4
+     - sections 3.8 and 3.10: the tap phase of a tone in LTE symbol 4
+       carries the offset ``e * (tap_step >> 1)``
+     - ``cic_estimator.v``: the tone trackers start at the offset, and the
+       responses take each cell-port's step from registers loaded at its
+       first group
+
+18.1 Targets
+------------
+
+Every target of release 1.7 holds. The ports, pin places, pin order and
+outline are held to release 1.7's final layout, so the abstract is release
+1.7's and the chip's floorplan takes release 1.8 unchanged. The bench runs
+of the fixes must fail on release 1.7's RTL, and the output hold sweep on
+release 1.5's, whose four-bank ring leaves a cycle without an output bin
+inside a symbol (interface specification, section 3.2) when the input
+writer and a write-back take the drain's bank in a row.
+
+18.2 Cost
+---------
+
+The estimator keeps four direction bits and four 16-bit offsets from the
+pair start, and two 16-bit steps of the tone in issue, about 100 flip-flops.
+Synthesis gives 62,360 cells and 19,418.0 um2 against release 1.7's 61,154
+cells and 19,295.5 um2. The new adders sit beside the lane phase adders and
+not in series with them. Global routing of release 1.7's floorplan (run
+``fix-a1``) gives setup +38.3 ps at SS and hold +10.3 ps at FF, against
++26.7 and +10.0 ps in release 1.7's trial ``a``.
