@@ -189,7 +189,7 @@ ci-flow:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
-# Bench, coverage, mutants and the lock, as CI runs them
+# Bench, coverage, mutants and the lock of release 1.0
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
@@ -202,22 +202,8 @@ model-check:
 	python3 model/cic_model.py tests/cases/*
 	python3 model/check_waveform.py
 
-# The base's flow through placement, then ECO 2's lock, design, bench and
-# unit testbench, then the compact base's and the memory derivative's, in
-# one job beside release 1.0's flow, each with its own folders, to keep CI
-# near 20 minutes. The copies are written first, and the later parts run
-# in one job, since concurrent makes would rewrite the same source keys.
+# Release 1.8, the release that is handed over: its flow through placement
+# with its checks, beside its function runs and tests. The withdrawn
+# releases are not run.
 ci:
-	$(MAKE) --no-print-directory function
-	$(MAKE) --no-print-directory eco1-function
-	$(MAKE) --no-print-directory g1200-lock
-	$(MAKE) --no-print-directory lp-source compact-source m256-source m256-constraints ew-source
-	@{ $(MAKE) --no-print-directory lp-ci; first=$$?; $(MAKE) --no-print-directory eco2-ci; second=$$?; \
-	    $(MAKE) --no-print-directory compact-ci; third=$$?; $(MAKE) --no-print-directory m256-ci; fourth=$$?; \
-	    $(MAKE) --no-print-directory ew-ci; \
-	    exit $$(( first | second | third | fourth | $$? )); } > $(BUILD)/later_ci.log 2>&1 & \
-	later=$$!; \
-	$(MAKE) --no-print-directory ci-flow; status=$$?; \
-	wait $$later || status=1; \
-	cat $(BUILD)/later_ci.log; \
-	echo "ci: exit $$status"; exit $$status
+	@$(MAKE) --no-print-directory fix-ci; status=$$?; echo "ci: exit $$status"; exit $$status

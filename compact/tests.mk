@@ -66,7 +66,7 @@ compact-function: compact-source
 	$(SIGNOFF) run $(CP_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CP_BUILD)/signoff/function
 
-# Lock, design and testbench, then the unit testbenches, as CI runs them
+# Lock, design and testbench, then the unit testbenches
 compact-ci: compact-source
 	@test -f $(CP_CONFIG) || { echo "compact-ci: no $(CP_CONFIG)"; exit 1; }
 	@start=$$(date +%s); \

@@ -126,9 +126,9 @@ g1200-early: g1200-place
 	@$(G1200_MAKE) early
 
 # Lock and design description of the grade's configuration, then the flow
-# through placement, the floorplan check and the early sign-off, as CI runs
-# them. The design check goes with the lock, since a checkout without the
-# locked files has nothing for the lock check to judge.
+# through placement, the floorplan check and the early sign-off. The design
+# check goes with the lock, since a checkout without the locked files has
+# nothing for the lock check to judge.
 g1200-ci: g1200-source
 	@start=$$(date +%s); \
 	$(SIGNOFF) run $(G1200_CONFIG) --only lock,design -j $(THREADS) --out $(G1200_BUILD)/signoff/lock && \
@@ -136,8 +136,7 @@ g1200-ci: g1200-source
 	$(G1200_MAKE) check-floorplan early; status=$$?; \
 	echo "g1200-ci: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
-# Lock and design description of the grade's configuration alone, which CI
-# runs; the grade's flow through placement is g1200-ci, outside CI.
+# Lock and design description of the grade's configuration alone
 g1200-lock: g1200-source
 	@$(SIGNOFF) run $(G1200_CONFIG) --only lock,design -j $(THREADS) --out $(G1200_BUILD)/signoff/lock
 

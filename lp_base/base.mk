@@ -149,7 +149,7 @@ lp-function: lp-source
 	    --out $(LP_BUILD)/signoff/function
 
 # Lock, design and testbench, then the flow through placement, the floorplan
-# check and the early sign-off, as CI runs them
+# check and the early sign-off
 lp-ci: lp-source
 	@start=$$(date +%s); \
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench -j $(THREADS) --out $(LP_BUILD)/signoff/bench && \

@@ -94,7 +94,7 @@ m256-function: m256-source m256-constraints
 	    --out $(M6_BUILD)/signoff/function
 
 # Lock, design and testbench, then the unit testbenches, the memory map
-# tests and the port traces, as CI runs them
+# tests and the port traces
 m256-ci: m256-source m256-constraints
 	@test -f $(M6_CONFIG) || { echo "m256-ci: no $(M6_CONFIG)"; exit 1; }
 	@start=$$(date +%s); \

@@ -151,8 +151,7 @@ eco1-checks: eco1-handoff
 	    || { echo "eco1: the LEF differs from release 1.0"; status=1; }; \
 	exit $$status
 
-# Lock, design and bench of the patched copy, as CI runs them, and the unit
-# testbench of a clip and a clear in one cycle
+# Lock, design and bench of the patched copy, and the unit testbench of a clip and a clear in one cycle
 eco1-function: $(ECO1_SOURCE)/design.json
 	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO1_BUILD)/signoff/bench
 	@$(ECO1_SOURCE)/tests/unit/run_status.sh

@@ -206,8 +206,7 @@ eco2-unit: eco2-source
 	@$(ECO2)/unit/run_set_path.sh
 	@$(ECO2)/unit/run_set_path.sh --broken
 
-# Lock, design and bench of the patched copy, as CI runs them, and the unit
-# testbench
+# Lock, design and bench of the patched copy, and the unit testbench
 eco2-function: eco2-source
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO2_BUILD)/signoff/bench
 	@$(MAKE) --no-print-directory eco2-unit
