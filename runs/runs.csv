@@ -61,3 +61,7 @@ ew-c2,release 1.6 RTL in east-west floorplan c with ring bank 1 moved west,GDS,1
 ew-pre,release 1.6 RTL in east-west floorplan a,GDS with the layout checks of sign-off passed,38.4,0.0,7.9,0,0,21475,,,0,68809,0.4,ew.rst
 ew-signoff,release 1.6 RTL in east-west floorplan a,GDS signed off,38.4,0.0,7.9,0,0,21475,,,0,68809,0.4,ew.rst
 ew-release,release 1.6 RTL in east-west floorplan a,GDS signed off,38.4,0.0,7.9,0,0,21475,,,0,68809,0.4,ew.rst
+fix-a1,release 1.8 RTL in east-west floorplan a,GDS with the layout checks of sign-off passed,38.5,0.0,8.5,0,0,21579,,,0,70072,0.0,fix.rst
+fix-eq,release 1.8 placed netlist against its RTL and its synthesized netlist,equivalence undecided against the RTL; proved against the synthesized netlist,,,,,,,,,,,,fix.rst
+fix-ci,release 1.8 CI on a clean clone of 8460a57,placed with floorplan and early checks; CI passed in 727 s,,,,,,,,,0,,,fix.rst
+fix-signoff,release 1.8 RTL in east-west floorplan a,GDS signed off,51.8,0.0,8.1,0,0,21579,,,0,70072,0.0,fix.rst

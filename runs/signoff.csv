@@ -83,6 +83,20 @@ charoite_cic_ew,setup_slack_ns,0.038429
 charoite_cic_ew,synth_cells,61150
 charoite_cic_ew,timed_endpoints,77748
 charoite_cic_ew,wire_length_um,458358
+charoite_cic_fix,bench_cycles,441595
+charoite_cic_fix,bench_pair_drain_cycles,27618
+charoite_cic_fix,cell_area_um2,11525.2
+charoite_cic_fix,core_area_um2,30051.1
+charoite_cic_fix,die_area_um2,30851.3
+charoite_cic_fix,excepted_endpoints,0
+charoite_cic_fix,exceptions,1
+charoite_cic_fix,hold_slack_ns,0.008058
+charoite_cic_fix,period_ns,1
+charoite_cic_fix,power_mw,21.9628
+charoite_cic_fix,setup_slack_ns,0.051811
+charoite_cic_fix,synth_cells,62356
+charoite_cic_fix,timed_endpoints,78248
+charoite_cic_fix,wire_length_um,454814
 charoite_cic_lp,bench_cycles,441595
 charoite_cic_lp,bench_pair_drain_cycles,27618
 charoite_cic_lp,cell_area_um2,10996.1
